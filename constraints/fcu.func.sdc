@@ -78,12 +78,27 @@ set_input_delay {*}$core_outside -min 0 [get_ports wb_ready]
 
 # Scan ports
 # The chains are idle here, but a stitched chain still runs from scan_in to scan_out
-# through its flops, so we give the ports the same half-period budget as the bank's.
-set scan_budget [expr {0.50 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in[*]]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out[*]]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
+# through its flops, so each port gets half the period of the clock that its chain
+# shifts on. Chain 19 holds the fabric's flops and shifts on hclk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in scan_in\[$chain\]
+  lappend core_scan_out scan_out\[$chain\]
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set core_scan_budget [expr {0.50 * $core_period}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+set fabric_scan_budget [expr {0.50 * $fabric_period}]
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[19]}]
 
 # AHB-Lite slave
 set ahb_budget 1250

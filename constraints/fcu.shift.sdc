@@ -61,10 +61,24 @@ set fabric_outside [at_mean_arrival hclk]
 set budget [expr {0.5 * $period}]
 
 # Scan ports
-set_input_delay {*}$core_outside -max $budget [get_ports scan_in[*]]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max $budget [get_ports scan_out[*]]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
+# Chain 19 holds the fabric's flops and shifts on hclk, the others on clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in scan_in\[$chain\]
+  lappend core_scan_out scan_out\[$chain\]
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core_outside -max $budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+set_input_delay {*}$fabric_outside -max $budget [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric_outside -max $budget [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[19]}]
 
 # Fragment and writeback ports
 set core_inputs [get_ports {frag_valid frag_color[*] frag_coverage[*] frag_quad[*] frag_additive frag_tile_end wb_ready}]

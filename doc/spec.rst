@@ -222,27 +222,34 @@ Eviction
 An eviction needs a second access of the single-port slot SRAM (read the old color, then write
 the new one) and of the tile color SRAM (read it, and write the blend result later). The bank
 therefore holds the fragment behind the evicting one for exactly one cycle and reports that
-cycle on ``frag_stall``:
+cycle on ``frag_stall``. The blend of an eviction uses the blender through drain lane 0, which is
+otherwise idle while fragments arrive, because a bank takes no fragment of the next tile until
+its drain has finished.
 
 =====  =====================================================================================
 Cycle  Work of an evicting fragment
 =====  =====================================================================================
 1      Slot update picks the oldest slot. The new word no longer has the evicted slot.
-2      Metadata word written. Old color read from the evicted slot's SRAM and tile color read.
-       The bank holds its input stage for this one cycle.
-3      New color written to the slot SRAM. Old color and tile color arrive and are registered.
-4      Blender multiply.
-5      Blender divide, add and saturate. Result registered.
-6, 7   Tile color written back in the first of these cycles in which no other eviction reads
-       the tile color SRAM, and the pixel's tile color flag set.
+2      Metadata word written. Old color read from the evicted slot's SRAM. The fragment
+       behind is held for this one cycle.
+3      New color written to the slot SRAM. Old color arrives and is registered, and the tile
+       color is read.
+4      Tile color arrives. Drain lane 0 is loaded with the old color and the tile color, or
+       the clear color while the pixel's tile color flag is clear.
+5, 6   Blender multiply, then divide, add and saturate.
+7, 8   Result registered, and written back to the tile color SRAM in the first cycle in
+       which no other eviction reads it. The pixel's tile color flag is set.
 =====  =====================================================================================
+
+A held fragment stays in a copy of the cycle 1 stage and issues again from there in the next
+cycle, while the input register takes the fragment behind it. The decision of cycle 1 thus never
+drives an enable of the input stage.
 
 Eviction reads of the tile color SRAM are at least two cycles apart (each eviction holds the
 bank one cycle), so a write-back never waits more than one cycle for a free cycle of the SRAM.
 The write-back is not part of the commit bound. Instead, the drain reads a pixel's tile color
 only after every eviction of that pixel has been written back, which is an interlock inside the
-bank. The bank RTL may move these steps to other cycles, as long as the stall count, the commit
-bound and the drain interlock hold.
+bank.
 
 Tile color hazard
 ~~~~~~~~~~~~~~~~~
@@ -250,17 +257,18 @@ Tile color hazard
 Two evictions of the same pixel can be closer together than the blender latency. When the next
 fragment of the same pixel follows directly, its eviction would read the tile color two or three
 cycles before the first result is written back. We hold instead of forwarding: a fragment whose
-pixel has an eviction in flight, from its cycle 2 until its tile color write-back, waits in the
-input register. Every cycle of that wait is reported on ``frag_stall``, so the tile sequencer's
+pixel has an eviction in flight, from its cycle 2 until its tile color write-back, is held in
+cycle 1 and issues again each cycle until the write-back is done. Every cycle of that wait is reported on ``frag_stall``, so the tile sequencer's
 count stays exact and the commit bound still holds in cycles without a stall. Holding costs a few
 cycles only when one pixel is hit by evicting fragments in consecutive cycles, which the
 sustained workload never does (a pixel sees its next fragment 256 quads later).
 
-At ``BLEND_SAMPLES`` = 2 an eviction occupies the blender for two cycles. Evictions arrive at
-most once every two cycles because each one holds the bank for a cycle, so a two-entry queue in
-front of the blender never overflows. The queue never delays a commit, because the metadata word
-and the slot color are written in cycles 2 and 3 whatever the blender is doing. It only delays
-the tile color write-back, which the drain interlock covers.
+At ``BLEND_SAMPLES`` = 2 an eviction takes two passes of lane 0 through the blender, one for
+samples 0 and 1 and one for samples 2 and 3, in cycles 5 and 6. Evictions arrive at most once
+every two cycles because each one holds the bank for a cycle, so the next eviction loads lane 0
+only after both passes have issued, and no queue is needed. The write-back then comes one cycle
+later than at 4, which the drain interlock covers, and the commit is not delayed, because the
+metadata word and the slot color are written in cycles 2 and 3 whatever the blender is doing.
 
 
 Drain

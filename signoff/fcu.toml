@@ -36,6 +36,36 @@ modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# Clock-domain crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["settings_valid_reg", "u_control.core_status[*]_reg", "u_control.u_command.command_ack_reg", "u_control.u_command.command_request_reg", "u_control.u_settings.settings_ack_reg", "u_control.u_settings.settings_request_reg", "u_control.u_command.core_running_reg"]
+reason = "two-flop synchronizers of the settings and counter handshakes, the core's status bits, its settings-valid flag and its running flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.reset_stage1_reg"]
+modes = ["func"]
+reason = "the asynchronous core reset enters only the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_settings.held_settings[*]_reg"]
+to = ["clear_color[*]_reg", "occlusion_enable_reg", "resolve_sample0_reg"]
+reason = "settings bundle held stable by the fabric while its request is high; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_command.held_index[*]_reg", "u_control.u_command.held_read_reg", "u_control.load_value[*]_reg"]
+reason = "counter command held stable by the fabric while its request is high; the core executes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_command.counter_copy[*]_reg"]
+to = ["u_control.read_value[*]_reg"]
+reason = "counter copy held stable by the core while its acknowledge is high; the fabric captures it on the synchronized acknowledge"
+
 [[macro]]
 name = "fcu_bank"
 lef = "build/fcu_bank/views/fcu_bank.lef"
