@@ -30,6 +30,9 @@ BOUNDARY_REGISTERS = bank_rst_n bank_frag_valid bank_frag_quad bank_frag_additiv
 # CORE_UTILIZATION is the highest start utilization of the top's own region, the T between
 # the banks, and MACRO_CHANNEL is the channel around each bank.
 CORE_UTILIZATION = 50
+# Fixed at RTL freeze from the bank's outline, the column's macros and the 1.6:1 aspect
+# (width and height, um)
+DIE_SIZE = 369.792 231.120
 CORE_ASPECT = 0.625
 CORE_MARGIN = 2.16
 MACRO_HALO = 2.16

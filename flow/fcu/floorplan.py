@@ -141,6 +141,20 @@ for _ in range(3):
         strip += int(shape["width"] / aspect) - shape["height"]
 shape = outline(column_width, strip)
 
+# Fixed outline
+# The die is fixed at RTL freeze as DIE_SIZE. The outline above is what the netlist needs;
+# the column and the strip take up the rest, and we stop when the netlist needs more.
+fixed_width, fixed_height = (dbu(float(value)) for value in os.environ["DIE_SIZE"].split())
+print(f"floorplan: netlist asks for a die of {microns(shape['width']):.3f} x {microns(shape['height']):.3f} um, "
+      f"fixed at {microns(fixed_width):.3f} x {microns(fixed_height):.3f} um")
+if shape["width"] > fixed_width or shape["height"] > fixed_height:
+    sys.exit("floorplan: the netlist no longer fits the fixed die")
+column_width += fixed_width - shape["width"]
+strip += fixed_height - shape["height"]
+shape = outline(column_width, strip)
+if (shape["width"], shape["height"]) != (fixed_width, fixed_height):
+    sys.exit(f"floorplan: the fixed die {microns(fixed_width):.3f} x {microns(fixed_height):.3f} um is off the placement grid")
+
 # Die and rows
 floorplan = design.getFloorplan()
 die = odb.Rect(0, 0, shape["width"], shape["height"])

@@ -17,6 +17,8 @@ SYNTH_PERIOD = 1041.666
 
 # Floorplan
 CORE_UTILIZATION = 52
+# Fixed at RTL freeze from the synthesized netlist at 52% (width and height, um)
+CORE_SIZE = 125.28 97.20
 CORE_ASPECT = 0.75
 CORE_MARGIN = 2.16
 MACRO_HALO = 2.16

@@ -91,9 +91,16 @@ def height_of(inst):
 tallest = max(sum(height_of(inst) for inst in column) + 2 * halo * (len(column) - 1) for column in columns)
 
 # Core outline
+# The outline is fixed at RTL freeze as CORE_SIZE. We still size the core from the netlist and
+# stop when the netlist would need more than the fixed core at the start utilization.
 core_height = snap(math.sqrt(core_area * aspect), grid)
 core_height = max(core_height, snap(tallest + 2 * halo, grid))
 core_width = round(core_area / core_height / grid) * grid
+fixed_width, fixed_height = (float(value) for value in os.environ["CORE_SIZE"].split())
+print(f"floorplan: netlist asks for a core of {core_width:.2f} x {core_height:.2f} um, fixed at {fixed_width:.2f} x {fixed_height:.2f} um")
+if core_width * core_height > fixed_width * fixed_height + 1e-6 or core_height > fixed_height + 1e-6:
+    sys.exit("floorplan: the netlist no longer fits the fixed core")
+core_width, core_height = fixed_width, fixed_height
 die_width = core_width + 2 * margin
 die_height = core_height + 2 * margin
 
