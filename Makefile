@@ -168,6 +168,7 @@ test-bench:
 
 test-place:
 	$(MAKE) LEVEL=fcu_bank ci-place
+	$(MAKE) LEVEL=fcu_bank check-negative-placed
 
 # Constraints of both levels in every mode and corner, before routing
 test-early: test-place
@@ -176,10 +177,21 @@ test-early: test-place
 	signoff run signoff/fcu.toml --early build/fcu/1_synth.v --out $(SIGNOFF_OUT)/fcu.early -j $(THREADS)
 
 # Own checks on a placed or routed database, outside CI
-.PHONY: scan-sim
+.PHONY: scan-sim check-final check-negative check-negative-placed
 scan-sim:
 	bash tests/scan/run.sh fcu_bank
 	bash tests/scan/run.sh fcu
+
+check-final: $(BUILD_DIR)/6_final.odb
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/scripts/check_final.py $< 2>&1 | tee $(LOGS)/check_final.log
+
+# Each own check once on a bad copy of a real input; the placed cases need only the
+# stitched database that CI builds.
+check-negative: $(BUILD_DIR)/6_final.odb
+	bash tests/negative/run.sh $(LEVEL) 2>&1 | tee $(LOGS)/check_negative.log
+
+check-negative-placed: $(BUILD_DIR)/3_2_scan.odb
+	bash tests/negative/run.sh --placed $(LEVEL) 2>&1 | tee $(LOGS)/check_negative_placed.log
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -27,6 +27,38 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
   }
 }
 
+# Boundary registers
+# At a top, the registers that drive a block's inputs or take its outputs are listed for
+# each block, so that their balance with the block's own registers can be read.
+set boundary_registers {}
+if {[info exists ::env(BLOCKS)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
+      continue
+    }
+    set block_inputs {}
+    set block_outputs {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock] || [string match scan_* [get_property $pin lib_pin_name]]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend block_inputs $pin
+      } else {
+        lappend block_outputs $pin
+      }
+    }
+    set members {}
+    foreach pin [concat [get_fanin -to $block_inputs -startpoints_only -flat] \
+      [get_fanout -from $block_outputs -endpoints_only -flat]] {
+      if {![$pin is_top_level_port]} {
+        dict set members [get_name [$pin instance]] 1
+      }
+    }
+    dict set boundary_registers [$inst getName] $members
+  }
+}
+
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means]} {
@@ -53,6 +85,19 @@ foreach clock [all_clocks] {
       set off [tcl::mathfunc::max {*}[lmap latency $at_ports { expr {abs($latency - $mean)} }]]
       puts $clock_file [format "%-5s %-3s port registers %5d  mean %6.1f ps  furthest from the clock's mean %5.1f ps" \
         $name $corner [llength $at_ports] $port_mean $off]
+    }
+    dict for {inst members} $boundary_registers {
+      set facing {}
+      dict for {pin corners} $pins {
+        if {[dict exists $members [get_name [$pin instance]]]} {
+          lappend facing [expr {1e12 * [dict get $corners $corner]}]
+        }
+      }
+      if {[llength $facing]} {
+        puts $clock_file [format "%-5s %-3s boundary registers of %s %5d  mean %6.1f min %6.1f max %6.1f ps" \
+          $name $corner $inst [llength $facing] [expr {[tcl::mathop::+ {*}$facing] / [llength $facing]}] \
+          [tcl::mathfunc::min {*}$facing] [tcl::mathfunc::max {*}$facing]]
+      }
     }
   }
 }
