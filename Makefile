@@ -67,9 +67,9 @@ $(STAMPS)/2_2_scan: $(FLOW_DIR)/scripts/scan_swap.py
 $(STAMPS)/2_3_macros: $(LEVEL_DIR)/floorplan.py $(LEVEL_DIR)/config.mk
 $(STAMPS)/2_4_pins: $(LEVEL_DIR)/pins.py
 $(STAMPS)/2_floorplan: $(FLOW_DIR)/scripts/floorplan.tcl $(LEVEL_DIR)/pdn.tcl $(PLATFORM_TCL)
-$(STAMPS)/3_1_global: $(FLOW_DIR)/scripts/global_place.tcl $(SDC_FUNC) $(PLATFORM_TCL)
+$(STAMPS)/3_1_global: $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(SDC_FUNC) $(PLATFORM_TCL)
 $(STAMPS)/3_2_scan: $(FLOW_DIR)/scripts/scan_stitch.py $(BLOCK_VIEW_FILES)
-$(STAMPS)/3_place: $(FLOW_DIR)/scripts/place.tcl $(SDC_FUNC) $(PLATFORM_TCL)
+$(STAMPS)/3_place: $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(SDC_FUNC) $(PLATFORM_TCL)
 $(STAMPS)/3_place_image: $(FLOW_DIR)/scripts/layout_image.py $(BLOCK_VIEW_FILES)
 $(STAMPS)/views: $(FLOW_DIR)/fcu/bank_views.tcl $(SDC_FUNC)
 

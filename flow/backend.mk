@@ -6,6 +6,11 @@
 SETUP_MARGIN ?= 10
 HOLD_MARGIN ?= 10
 
+# The repair on extracted wires after detailed routing only covers the difference
+# between the flow's extraction and sign-off's.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+
 # Clock tree options beyond the buffer list
 CTS_ARGS ?=
 
@@ -16,7 +21,7 @@ BLOCK_GDS := $(foreach block,$(BLOCKS),$(patsubst %/views,%,$(BLOCK_VIEWS))/6_fi
 
 -include $(LEVEL_DIR)/backend.mk
 
-export SETUP_MARGIN HOLD_MARGIN CTS_ARGS ROUTE_ADJUSTMENTS BLOCK_GDS
+export SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN CTS_ARGS ROUTE_ADJUSTMENTS BLOCK_GDS
 
 BLOCK_LIBS := $(foreach block,$(BLOCKS),$(foreach corner,SS FF,$(BLOCK_VIEWS)/$(block)_$(corner).lib))
 
@@ -32,9 +37,10 @@ gds: $(BUILD_DIR)/6_final.gds
 # The report scripts are left out: a new report doesn't change the database, so it waits
 # for the next run of its stage.
 CORNERS_TCL := $(FLOW_DIR)/scripts/corners.tcl
-$(STAMPS)/4_cts: $(FLOW_DIR)/scripts/cts.tcl $(CORNERS_TCL) $(SDC_FUNC) $(LEVEL_DIR)/backend.mk $(BLOCK_LIBS)
-$(STAMPS)/5_1_global_route: $(FLOW_DIR)/scripts/global_route.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
+$(STAMPS)/4_cts: $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(SDC_FUNC) $(LEVEL_DIR)/backend.mk $(BLOCK_LIBS)
+$(STAMPS)/5_1_global_route: $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
 $(STAMPS)/5_2_detail_route: $(FLOW_DIR)/scripts/route.tcl
+$(STAMPS)/5_3_eco: $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
 $(STAMPS)/5_route: $(FLOW_DIR)/scripts/fill.tcl
 $(STAMPS)/6_final: $(FLOW_DIR)/scripts/finish.tcl $(CORNERS_TCL)
 $(STAMPS)/6_final_gds: $(FLOW_DIR)/scripts/stream.py
@@ -50,7 +56,12 @@ $(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/5_1_global_r
 $(BUILD_DIR)/5_2_detail_route.odb: $(BUILD_DIR)/5_1_global_route.odb $(STAMPS)/5_2_detail_route
 	$(OPENROAD) $(FLOW_DIR)/scripts/route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log > /dev/null
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_detail_route.odb $(STAMPS)/5_route
+# Repair on extracted wires
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_detail_route.odb $(STAMPS)/5_3_eco
+	ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_3_extract.log > /dev/null
+	ECO_STEP=repair $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log > /dev/null
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_eco.odb $(STAMPS)/5_route
 	$(OPENROAD) $(FLOW_DIR)/scripts/fill.tcl 2>&1 | tee $(LOGS)/5_route.log > /dev/null
 
 # Final database, DEF, netlist and parasitics

@@ -1,6 +1,7 @@
 # Clock tree, timing repair at both corners, legal placement
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 read_db $::env(BUILD_DIR)/3_place.odb
 read_sdc $::env(SDC_FUNC)
 set_dont_use $dont_use_cells
@@ -210,7 +211,9 @@ estimate_parasitics -placement
 # Electrical repair
 # As at placement, scan_en is freed so that repair_design buffers its net.
 unset_case_analysis [get_ports scan_en]
+free_port_buffers
 repair_design
+hold_port_buffers
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # Fill
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
-read_db $::env(BUILD_DIR)/5_2_detail_route.odb
+read_db $::env(BUILD_DIR)/5_3_eco.odb
 
 # Plain fillers close every row after routing. They carry only the supply rails, so they
 # cannot break spacing to the signal wires the way decap cells can. The placer fills each

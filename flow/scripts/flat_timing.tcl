@@ -92,19 +92,27 @@ foreach bank $bank_instances {
 set annotation_file $reports/$tag.annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation_file
 set annotation [open $annotation_file]
-set section ""
+set sections {}
 set unconnected 0
 set unannotated 0
 set partial 0
 while {[gets $annotation line] >= 0} {
-  if {[regexp {^Found \d+ unannotated drivers} $line]} { set section full; continue }
-  if {[regexp {^Found \d+ partially unannotated drivers} $line]} { set section partial; continue }
-  if {![regexp {^( +)(\S+)$} $line -> indent name]} continue
-  if {$section eq "partial"} {
+  if {$line eq ""} continue
+  if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+    lappend sections full
+    continue
+  }
+  if {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+    lappend sections partial
+    continue
+  }
+  if {![regexp {^( +)(\S+)$} $line -> indent name] || ![llength $sections]} {
+    error "flat_timing: unexpected line in $annotation_file: $line"
+  }
+  if {[lindex $sections end] eq "partial"} {
     if {[string length $indent] == 1} { incr partial }
     continue
   }
-  if {$section ne "full"} { error "flat_timing: unexpected line in $annotation_file: $line" }
   if {[string first / $name] < 0} {
     set port [get_ports -quiet $name]
     set pin [expr {$port eq "" ? "" : [sta::get_port_pin $port]}]
@@ -126,6 +134,7 @@ while {[gets $annotation line] >= 0} {
   }
 }
 close $annotation
+if {$sections ne {full partial}} { error "flat_timing: $annotation_file does not have both sections" }
 
 # Constraints
 # The SDC's port budgets source the sign-off helper, which takes the mean clock arrival
@@ -266,10 +275,17 @@ while {[gets $electrical line] >= 0} {
 close $electrical
 
 # Unconstrained endpoints
-# Each level's own sign-off judges constraint coverage, so here the count is only reported.
-check_setup -verbose -unconstrained_endpoints > $reports/$tag.unconstrained.rpt
-set unconstrained [llength [lsearch -all -regexp [split [read [set file [open $reports/$tag.unconstrained.rpt]]] "\n"] {^ +\S}]]
-close $file
+set unconstrained_file $reports/$tag.unconstrained.rpt
+check_setup -verbose -unconstrained_endpoints > $unconstrained_file
+set input [open $unconstrained_file]
+set text [string trim [read $input] "\n"]
+close $input
+set lines [expr {$text eq "" ? {} : [split $text "\n"]}]
+set unconstrained [llength [lsearch -all -regexp $lines {^ +\S+$}]]
+set stated [expr {[regexp {There (?:are|is) (\d+) unconstrained endpoints?\.} [lindex $lines 0] -> count] ? $count : 0}]
+if {$stated != $unconstrained || [llength $lines] > $unconstrained + ($unconstrained > 0)} {
+  error "flat_timing: cannot read $unconstrained_file"
+}
 
 # Summary
 set summary [format "flat_timing %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f\

@@ -18,11 +18,20 @@ foreach tie [get_lib_cells {TIEHIx1_ASAP7_75t_* TIELOx1_ASAP7_75t_*}] {
   }
 }
 
+# Input buffers
+# A bank input that ran straight to a hold buffer inside the bank left that wire to the
+# top's driver, which only flat timing saw (419 ps of slew). A buffer at every input
+# gives each pin one known load.
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+set vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+buffer_inputs [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+
 # Placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 
 # Timing-driven placement adds buffers, which need their supplies.
 global_connect
+hold_port_buffers
 
 write_db $::env(BUILD_DIR)/3_1_global.odb

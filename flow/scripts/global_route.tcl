@@ -1,6 +1,7 @@
 # Global route and repair on routed estimates
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 read_db $::env(BUILD_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -31,21 +32,10 @@ global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -v
 # Timing repair on routed estimates
 # Long port nets came out of detailed routing with up to 30% more slew than global routing
 # showed (R08), so electrical repair keeps a fifth of each limit in hand.
-# The port buffers are do-not-touch so that repair keeps them at their ports, but a net
-# that drives one may still need a buffer of its own, which repair cannot put in front of a
-# do-not-touch load, so they are freed for this step.
-set port_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match port_buffer_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    lappend port_buffers $inst
-  }
-}
 estimate_parasitics -global_routing
+free_port_buffers
 repair_design -slew_margin 20 -cap_margin 20
-foreach inst $port_buffers {
-  $inst setDoNotTouch 1
-}
+hold_port_buffers
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 

@@ -15,9 +15,12 @@ set reports $::env(BUILD_DIR)/reports
 # Electrical repair
 # repair_design leaves a net under case analysis alone, and scan_en drives every scan
 # flop, so we free it for the repair and hold it again for timing.
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+free_port_buffers
 repair_design
+hold_port_buffers
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 

@@ -64,6 +64,8 @@ def main():
     dbu = block.getDbUnitsPerMicron()
 
     scan_in = {bit_of(b.getName()): b for b in block.getBTerms() if b.getName().startswith("scan_in[")}
+    flavour = {"LVT": "L", "RVT": "R", "SLVT": "SL"}[os.environ["VT_LIST"].split()[0]]
+    port_buffer = tech.getDB().findMaster(f"BUFx4_ASAP7_75t_{flavour}")
     scan_out = {bit_of(b.getName()): b for b in block.getBTerms() if b.getName().startswith("scan_out[")}
     if not scan_in or sorted(scan_in) != sorted(scan_out):
         sys.exit("scan_stitch: scan_in and scan_out differ in width")
@@ -176,11 +178,20 @@ def main():
     for index in sorted(chains):
         chain = chains[index]
         net = chain["start"]
-        if net is None:
-            net = scan_in[index].getNet()
-            if net is None:
-                net = odb.dbNet_create(block, f"scan_in_{index}")
-                scan_in[index].connect(net)
+        if net is None and chain["flops"]:
+            # A chain that starts at its port gets a port buffer beside its first flop, as
+            # every other input has one since global placement.
+            port_net = scan_in[index].getNet()
+            if port_net is None:
+                port_net = odb.dbNet_create(block, f"scan_in_{index}")
+                scan_in[index].connect(port_net)
+            buffer = odb.dbInst_create(block, port_buffer, f"port_buffer_scanin{index}")
+            net = odb.dbNet_create(block, f"port_net_scanin{index}")
+            buffer.findITerm("A").connect(port_net)
+            buffer.findITerm("Y").connect(net)
+            buffer.setLocation(*chain["flops"][0].getLocation())
+            buffer.setPlacementStatus("PLACED")
+            buffer.setDoNotTouch(True)
         for flop in chain["flops"]:
             flop.findITerm("SI").connect(net)
             output = flop.findITerm("QN")
