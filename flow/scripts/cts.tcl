@@ -211,22 +211,20 @@ estimate_parasitics -placement
 # Electrical repair
 # As at placement, scan_en is freed so that repair_design buffers its net.
 unset_case_analysis [get_ports scan_en]
-free_port_buffers
-repair_design
-hold_port_buffers
+with_port_buffers_free {repair_design}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 
 # Timing repair, SS and FF together
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose}
 
 # Shift hold
 # Functional mode holds scan_en low, which hides every scan link from the timer. We free it
 # for one more hold pass, so the links between neighbouring flops get their delay cells too.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose}
 set_case_analysis 0 [get_ports scan_en]
 
 # Legal placement

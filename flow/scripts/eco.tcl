@@ -45,13 +45,11 @@ global_route -start_incremental
 # Global routing underestimated a few long nets by up to 30%, so slew and hold are repaired
 # once more on the routed wires. Extraction here and at sign-off differ by a few percent,
 # which the margins cover.
-free_port_buffers
-repair_design -slew_margin 10 -cap_margin 10
-hold_port_buffers
+with_port_buffers_free {repair_design -slew_margin 10 -cap_margin 10}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+with_port_buffers_free {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose}
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+with_port_buffers_free {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose}
 set_case_analysis 0 [get_ports scan_en]
 
 # Changed cells

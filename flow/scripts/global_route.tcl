@@ -33,17 +33,15 @@ global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -v
 # Long port nets came out of detailed routing with up to 30% more slew than global routing
 # showed (R08), so electrical repair keeps a fifth of each limit in hand.
 estimate_parasitics -global_routing
-free_port_buffers
-repair_design -slew_margin 20 -cap_margin 20
-hold_port_buffers
+with_port_buffers_free {repair_design -slew_margin 20 -cap_margin 20}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose}
 
 # Shift hold
 # As after the tree, scan_en is freed for one more hold pass, since routing moves the
 # links between neighbouring flops as well.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose}
 set_case_analysis 0 [get_ports scan_en]
 
 # The repairs moved and added cells, so we legalize them and reroute only their nets.

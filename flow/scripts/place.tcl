@@ -18,9 +18,7 @@ set reports $::env(BUILD_DIR)/reports
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-free_port_buffers
-repair_design
-hold_port_buffers
+with_port_buffers_free {repair_design}
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 

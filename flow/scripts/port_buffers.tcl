@@ -1,9 +1,9 @@
 # Port buffers, shared by the stages that repair
 
 # Every port that switches meets a buffer of its own, which stays do-not-touch so that
-# repair neither removes nor moves it off its port. repair_design still has to drive a long
-# port net, and cannot put a buffer in front of a do-not-touch load, so the stages free
-# the port buffers around that one step.
+# setup repair neither removes it nor moves it off its port. repair_design and hold repair
+# still have to put buffers in front of it, on a long port net or a short input path, and
+# cannot do that before a do-not-touch load, so they run with the port buffers freed.
 proc port_buffers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -14,14 +14,19 @@ proc port_buffers {} {
   return $found
 }
 
-proc free_port_buffers {} {
+proc hold_port_buffers {} {
   foreach inst [port_buffers] {
-    $inst setDoNotTouch 0
+    $inst setDoNotTouch 1
   }
 }
 
-proc hold_port_buffers {} {
-  foreach inst [port_buffers] {
+proc with_port_buffers_free {script} {
+  set buffers [port_buffers]
+  foreach inst $buffers {
+    $inst setDoNotTouch 0
+  }
+  uplevel 1 $script
+  foreach inst $buffers {
     $inst setDoNotTouch 1
   }
 }
