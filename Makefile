@@ -193,6 +193,40 @@ check-negative: $(BUILD_DIR)/6_final.odb
 check-negative-placed: $(BUILD_DIR)/3_2_scan.odb
 	bash tests/negative/run.sh --placed $(LEVEL) 2>&1 | tee $(LOGS)/check_negative_placed.log
 
+# Flat timing of the top with its four banks, SS and FF in both modes
+.PHONY: flat-timing flat-timing-negative
+FLAT_REPORTS := build/fcu/reports/flat
+
+flat-timing:
+	bash tests/flat/run.sh $(FLAT_REPORTS)
+
+flat-timing-negative:
+	bash tests/flat/run.sh --negative $(FLAT_REPORTS)
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
+
+# The whole rebuild of both levels, their sign-off runs and every own check. Each step
+# runs whatever failed before it, and the target fails at the end if any step failed.
+SIGNOFF_STATUS := $(SIGNOFF_OUT)/status.txt
+step = ( $(2) ) && echo "pass  $(1)" >> $(SIGNOFF_STATUS) || echo "FAIL  $(1)" >> $(SIGNOFF_STATUS)
+
+.PHONY: signoff
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_STATUS)
+	$(call step,fcu_bank to GDS,$(MAKE) LEVEL=fcu_bank gds views)
+	$(call step,fcu to GDS,$(MAKE) LEVEL=fcu gds)
+	$(call step,signoff fcu_bank,signoff run signoff/fcu_bank.toml --out $(SIGNOFF_OUT)/fcu_bank -j $(THREADS))
+	$(call step,signoff fcu,signoff run signoff/fcu.toml --out $(SIGNOFF_OUT)/fcu -j $(THREADS))
+	$(call step,own checks fcu_bank,$(MAKE) LEVEL=fcu_bank check-final)
+	$(call step,own checks fcu,$(MAKE) LEVEL=fcu check-final)
+	$(call step,negative cases fcu_bank,$(MAKE) LEVEL=fcu_bank check-negative)
+	$(call step,negative cases fcu,$(MAKE) LEVEL=fcu check-negative)
+	$(call step,four-state reset simulation,$(MAKE) test-xcheck)
+	$(call step,scan shift simulation,$(MAKE) scan-sim)
+	$(call step,flat timing,$(MAKE) flat-timing)
+	$(call step,flat timing negative cases,$(MAKE) flat-timing-negative)
+	cat $(SIGNOFF_STATUS)
+	! grep -q FAIL $(SIGNOFF_STATUS)
