@@ -175,6 +175,7 @@ def main():
     # SDFH has only QN, so every link inverts: the shift data alternates in polarity along
     # a chain, which the shift simulation accounts for.
     listing = []
+    port_buffers = []
     for index in sorted(chains):
         chain = chains[index]
         net = chain["start"]
@@ -191,7 +192,7 @@ def main():
             buffer.findITerm("Y").connect(net)
             buffer.setLocation(*chain["flops"][0].getLocation())
             buffer.setPlacementStatus("PLACED")
-            buffer.setDoNotTouch(True)
+            port_buffers.append(buffer)
         for flop in chain["flops"]:
             flop.findITerm("SI").connect(net)
             output = flop.findITerm("QN")
@@ -216,6 +217,12 @@ def main():
         here = f"{len(members)} here" if not chain["through"] else f"{chain['through']}, {len(members)} here"
         ends = " ... ".join(flop.getName().replace("\\", "") for flop in (members[0], members[-1])) if members else ""
         listing.append(f"chain {index} {chain['clock']} {chain['inside'] + len(members)} flops: {here}, {ends}")
+
+    # global_connect passes over do-not-touch cells, so the port buffers get their
+    # supplies first.
+    design.evalTclString("global_connect")
+    for buffer in port_buffers:
+        buffer.setDoNotTouch(True)
 
     with open(os.path.join(os.environ["BUILD_DIR"], "reports", "scan_chains.txt"), "w") as report:
         report.write("\n".join(listing) + "\n")
