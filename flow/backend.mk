@@ -6,10 +6,11 @@
 SETUP_MARGIN ?= 10
 HOLD_MARGIN ?= 10
 
-# The repair on extracted wires after detailed routing only covers the difference
-# between the flow's extraction and sign-off's.
+# The repair on extracted wires after detailed routing covers the difference between the
+# flow's extraction and sign-off's, and the routing of its own hold buffers, which took
+# 5 ps of hold margin down to 0.2 ps on the scratch top.
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 10
 
 # Clock tree options beyond the buffer list
 CTS_ARGS ?=
@@ -37,10 +38,10 @@ gds: $(BUILD_DIR)/6_final.gds
 # The report scripts are left out: a new report doesn't change the database, so it waits
 # for the next run of its stage.
 CORNERS_TCL := $(FLOW_DIR)/scripts/corners.tcl
-$(STAMPS)/4_cts: $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(SDC_FUNC) $(LEVEL_DIR)/backend.mk $(BLOCK_LIBS)
-$(STAMPS)/5_1_global_route: $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
+$(STAMPS)/4_cts: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(SDC_FUNC) $(LEVEL_DIR)/backend.mk $(BLOCK_LIBS)
+$(STAMPS)/5_1_global_route: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
 $(STAMPS)/5_2_detail_route: $(FLOW_DIR)/scripts/route.tcl
-$(STAMPS)/5_3_eco: $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
+$(STAMPS)/5_3_eco: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
 $(STAMPS)/5_route: $(FLOW_DIR)/scripts/fill.tcl
 $(STAMPS)/6_final: $(FLOW_DIR)/scripts/finish.tcl $(CORNERS_TCL)
 $(STAMPS)/6_final_gds: $(FLOW_DIR)/scripts/stream.py
