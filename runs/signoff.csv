@@ -1,14 +1,14 @@
 name,figure,value
 fcu_bank,bench_quads_per_kcycle,486
-fcu_bank,cell_area_um2,3545.17
+fcu_bank,cell_area_um2,3594.99
 fcu_bank,core_area_um2,12177.2
 fcu_bank,die_area_um2,13157
 fcu_bank,excepted_endpoints,0
 fcu_bank,exceptions,2
-fcu_bank,hold_slack_ns,0.003865
+fcu_bank,hold_slack_ns,0.009904
 fcu_bank,period_ns,1.04167
-fcu_bank,power_mw,42.0828
-fcu_bank,setup_slack_ns,0.137063
+fcu_bank,power_mw,42.1352
+fcu_bank,setup_slack_ns,0.145033
 fcu_bank,synth_cells,21199
 fcu_bank,timed_endpoints,15660
-fcu_bank,wire_length_um,152380
+fcu_bank,wire_length_um,152507

@@ -36,6 +36,17 @@ modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["ahb_resp"]
+reason = "the slave answers every transfer with OKAY; addresses outside the register map read zero and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave serves NONSEQ and SEQ alike"
+
 # Clock-domain crossings between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
