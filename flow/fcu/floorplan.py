@@ -194,6 +194,9 @@ place(fifo_rams[2], west_fifo_x, fifo_y + fifo_pitch, "MY")
 # Channels
 # Channels carry wires between the banks and the T and hold no cells, so we take their
 # rows away. A blockage would leave the rows, and the taps that fill them, standing in it.
+# The west channel keeps its rows: the AHB, clock and reset nets run 140 um along it from
+# the west edge to the column, and without rows their port buffers and repeaters stood at
+# the column, which left a port net at 379 ps of slew against 320.
 channels = {
     "west": (0, shape["south_bank_y"] + bank_height, margin + bank_width, shape["north_bank_y"]),
     "east": (shape["east_bank_x"], shape["south_bank_y"] + bank_height, shape["width"], shape["north_bank_y"]),
@@ -207,14 +210,15 @@ channels = {
 # into the far corners, under the south banks and away from the column.
 lanes_west = snap_down(shape["width"] // 5, x_step)
 lanes_east = snap_up(shape["width"] - shape["width"] // 5, x_step)
-strip_ends = [(0, 0, lanes_west, shape["south_bank_y"]), (lanes_east, 0, shape["width"], shape["south_bank_y"])]
+strip_ends = [("strip west", (0, 0, lanes_west, shape["south_bank_y"])),
+              ("strip east", (lanes_east, 0, shape["width"], shape["south_bank_y"]))]
 
 # Rows out
 for row in list(block.getRows()):
     box = row.getBBox()
     site = row.getSite()
-    cuts = sorted((x1, x2) for x1, y1, x2, y2 in list(channels.values()) + strip_ends
-                  if y1 < box.yMax() and box.yMin() < y2)
+    cuts = sorted((x1, x2) for name, (x1, y1, x2, y2) in list(channels.items()) + strip_ends
+                  if name != "west" and y1 < box.yMax() and box.yMin() < y2)
     if not cuts:
         continue
     name, origin, orient = row.getName(), row.getOrigin(), row.getOrient()

@@ -150,8 +150,10 @@ def top_floorplan():
         check(banks[index].getOrient() == orient, f"u_bank{index} is {orient} ({banks[index].getOrient()})")
 
     # Channels
-    # The column is where the rows run north of the south banks' lower edge.
-    column_rows = [row.getBBox() for row in block.getRows() if row.getBBox().yMin() >= box[2].yMin()]
+    # The column is where the rows run north of the south banks' lower edge and east of the
+    # west banks; the west channel's own rows lie west of that.
+    column_rows = [row.getBBox() for row in block.getRows()
+                   if row.getBBox().yMin() >= box[2].yMin() and row.getBBox().xMin() >= box[0].xMax()]
     column_west = min(row.xMin() for row in column_rows)
     column_east = max(row.xMax() for row in column_rows)
     channels = {
