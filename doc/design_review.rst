@@ -158,13 +158,16 @@ Status in this revision
 -----------------------
 
 Every bench run named above passes on the RTL (``signoff run signoff/fcu.toml --only bench``),
-and so does the four-state simulation. The placed timing of both levels at SS meets the trial
-target (``runs/`` R04 and R05). The bank is routed and passes its full sign-off at 960 MHz
-(R07), which covers DR-3 and DR-15 for the bank at that clock and gives DR-14's figure: 1,755
-hold buffers in the bank after repair at FF, against the plan's estimate of about 450. Not yet
-run: the bank at 1.0 GHz (DR-3), the top's routing and full sign-off, and with it the ``clocks``
-and ``sdc`` checks of the top after its clock tree (DR-16) and the ``slack`` check of ``hresetn``
-(R2-3). The ``sdc`` check of the top's early run already holds ``hresetn`` to its 1.25 ns budget.
+and so does the four-state simulation. Both levels were built to GDS and run through their full
+sign-off in the first full pass. The bank passes (R09), which covers DR-3 and DR-15 for the bank
+at 960 MHz and gives DR-14's figure: 2,248 hold buffers in the bank after repair at FF with a
+15 ps margin, against the plan's estimate of about 450. The top's sign-off (R10) covers DR-16
+(``clocks`` and ``sdc`` pass with port registers within 28.5 ps of their mean), R2-1 (the output
+budgets of ``frag_ready`` and ``wb_valid`` in ``slack`` and ``sdc``) and R2-3 (``hresetn`` timed
+against its 1.25 ns budget in ``slack``), and the top's 1,756 hold buffers complete DR-14. The
+top fails ``gatesim`` from two random starts, where a bank assertion arms on a reset glitch of
+the random start (R10), and ``ir``.
+Not run: the bank at 1.0 GHz (DR-3).
 
 Two limits of the bench are known. It cannot look inside ``dut``, so the rule of DR-1 that each
 bank accepts exactly the fragments sent to it is checked by the RTL's credit and queue assertions

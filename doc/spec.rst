@@ -535,24 +535,38 @@ Die
    um2) fill 20% of it, most of which is in the 68 x 202 um column (36% there).
 
 
-Measured sizes
-   The first synthesis and placement replace the estimates above (runs R01, R04, R05 and R07 in
-   ``runs/``). ``BLEND_SAMPLES`` stays at 4, because only 4 meets the throughput goal of 470 quads
-   per 1,000 cycles.
+Outline at RTL freeze
+   The synthesized netlists replace the estimates above, and the outline is fixed from them at
+   RTL freeze (see RTL freeze below). ``BLEND_SAMPLES`` stays at 4, because only 4 meets the
+   throughput goal of 470 quads per 1,000 cycles (R01).
 
-   =============  ================  ===============  ==============================
-   Level          Synthesized       Placed           Routed
-   =============  ================  ===============  ==============================
-   ``fcu_bank``   21,199 cells      22,094 cells     24,735 cells, 1,755 hold buffers
-   ``fcu`` own    10,701 cells      12,055 cells     not routed yet
-   =============  ================  ===============  ==============================
+   The bank synthesizes to 21,199 cells with 3,162.4 um2 of cell area, 0.149 um2 per cell, close
+   to the estimate. With its 3,089.9 um2 of macros and 52% start utilization it needs
+   (3,162.4 + 3,089.9) / 0.52 = 12,024 um2 of core plus its taps. At the aspect of 0.75 and on
+   the 2.16 um grid that all outline edges and macro corners share, the core is
+   125.28 x 97.20 um (12,177 um2, 51.3% before taps and 52% with them), and the bank die with
+   its 2.16 um margins is 129.60 x 101.52 um.
 
-   The bank's 22,094 placed cells take 3,279 um2, or 0.148 um2 per cell, close to the estimate, so the bank core became 125.28 x 95.04 um (52% at the start) and the bank die
-   129.60 x 99.36 um. The die follows at 362.88 x 226.80 um (1.600:1): the column is 79.49 um
-   wide because the two resolved-tile buffers and the 1.6:1 outline set it, the channels are
-   10.80 um between the north and south banks and 9.94 um between a bank and the column, and
-   the south strip is 12.96 um tall. The top's own region therefore starts at only 25% of its
-   area, which is a ceiling rather than a target.
+   The top's column must hold the two resolved-tile buffers side by side with their halos, the
+   read slot between their pins and a boundary slot on each side:
+   2 x 8.64 + 2 x (16.72 + 2 x 2.16) + 8.64 = 68.0 um. Its own 10,695 synthesized cells fill
+   only 25% of the T, so the aspect of 1.6:1 and not the area sets the rest. The height is
+   two banks, a 10.80 um channel between the north and south banks, the 12.96 um south strip
+   and two margins: 2 x 101.52 + 10.80 + 12.96 + 2 x 2.16 = 231.12 um. 1.6 times that is
+   369.79 um, which the width reaches with two banks, two channels of 9.94 um between a bank
+   and the column, the margins and a column widened to 86.40 um:
+   2 x 129.60 + 2 x 9.94 + 86.40 + 2 x 2.16 = 369.79 um.
+
+   =============  ==================  ===================  ==========================================
+   Level          Synthesized cells   Outline (um)         Fixed in
+   =============  ==================  ===================  ==========================================
+   ``fcu_bank``   21,199              129.60 x 101.52      ``CORE_SIZE`` in ``flow/fcu_bank/config.mk``
+   ``fcu`` own    10,695              369.792 x 231.120    ``DIE_SIZE`` in ``flow/fcu/config.mk``
+   =============  ==================  ===================  ==========================================
+
+   Both floorplan scripts still size the outline from the netlist and stop when the netlist
+   needs more than the fixed outline. The pins follow from the fixed outline in each level's
+   ``pins.py`` and do not move with the netlist.
 
 Floorplan
 ---------
@@ -560,8 +574,8 @@ Floorplan
 The banks sit in the four corners in their quad positions: bank 0 north-west, 1 north-east, 2
 south-west and 3 south-east. The top's own region is a T, a column between the west and east
 banks from the north edge down to a strip along the south edge. Channels between banks, and
-between a bank and the column, are at most 12 um wide. We use 10 um between a bank and the column
-and 12 um between the north and south banks.
+between a bank and the column, are at most 12 um wide. They are 9.94 um between a bank and the
+column and 10.80 um between the north and south banks.
 
 * Bank ports are on the bank edge that faces the column, centered. West banks are placed R0 and
   east banks MY, so one master serves all four placements. Inside a bank the macros stand along
@@ -569,11 +583,11 @@ and 12 um between the north and south banks.
 * The column holds, from south to north, the input register and FIFO, distribution and the join,
   the resolve, and the two resolved-tile buffers, whose pins face each other across the
   writeback read path.
-* The fragment and writeback pins share the middle 60% of the south edge (205 um), split into
-  four lanes of 51 um. Lane ``i``, counted from the west, carries fragment pixel ``i`` (36 pins)
+* The fragment and writeback pins share the middle 60% of the south edge (222 um), split into
+  four lanes of 55.5 um. Lane ``i``, counted from the west, carries fragment pixel ``i`` (36 pins)
   and writeback pixel ``3 - i`` (32 pins), which is the pixel order of the abutting neighbours.
   Handshakes, quad indexes, ``frag_additive``, ``frag_tile_end`` and ``wb_last`` (23 pins) sit
-  at the middle of the edge. The 295 pins give about 0.7 um per pin. The strip carries these
+  at the middle of the edge. The 295 pins give about 0.75 um per pin. The strip carries these
   nets to the column on M4 and M6, because over a bank only M7 belongs to the top.
 * AHB, clocks and resets enter on the west edge where the channel between banks 0 and 2 meets it
   and run along that channel to the column. Scan ports sit on the north edge above the column.
@@ -674,3 +688,21 @@ the registers and the counters with their wrap and load. It takes quads in accep
 drains a tile as soon as its tile-end quad is taken, so it has no port timing, no credits and no
 crossing latency. A testbench matches it by following the latency rules of *Rieti-FCU
 interface*. ``model/gen_vectors.py`` writes the vector file for the testbench from the model.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a6d211b`` ("Arm the RTL assertions only after the first reset"),
+the last commit that changed ``rtl/`` or ``macros/``. Both levels were built from it to GDS in
+the first full pass (runs R09 and R10), with the outlines and pins fixed as given in Outline at
+RTL freeze. From here on an RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded in ``runs/`` with that reason. The 1.0 GHz revision changes the
+frozen design's database by ECO scripts and leaves its RTL and scripts as they are.
+
+One such change is already known. The bank's assertions start once their reset has been seen
+low, and a gate-level run of the top from a random state can show the bank a low reset for one
+cycle before the real reset reaches it, so the drain's credit check fires at the fourth clock
+edge (R10). The checks should start only after the reset has been low for several cycles in a
+row. The change touches simulation code only, but it changes the RTL files, so it waits for a
+full rebuild of both levels.

@@ -69,6 +69,46 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0 router violations
      - 2,143 (14,576 cells)
      - R08
+   * - second scratch top, routed repair on trial
+     - fcu
+     - routed, extracted, repaired after routing
+     - 0 (worst +46.0)
+     - 0
+     - +0.2 at FF
+     - 0
+     - 0 router violations
+     - 2,159 (14,872 cells)
+     - R09
+   * - bank rebuilt clean, sign-off
+     - fcu_bank
+     - GDS, full sign-off (PASS)
+     - 0 (worst +145.0)
+     - 0
+     - +9.9 at FF
+     - 0
+     - 0
+     - 3,595 (25,367 cells)
+     - R09
+   * - top with input port buffers
+     - fcu
+     - GDS, full sign-off
+     - 0 (worst +40.4)
+     - 0
+     - +8.4 at FF
+     - 0
+     - 0 (slew miss on one port net)
+     - 2,113 (14,214 cells)
+     - R10
+   * - top with rows in the west channel, sign-off
+     - fcu
+     - GDS, full sign-off (FAIL: gatesim, ir)
+     - 0 (worst +51.4)
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0
+     - 2,137 (14,487 cells)
+     - R10
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation

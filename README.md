@@ -10,40 +10,78 @@ block placed four times. The design has 29 SRAM macros.
 
 ![Placed fcu](doc/images/fcu_place.png)
 
-The design is **not signed off**. The bank partition `fcu_bank` passes its own sign-off at
-960 MHz (R07), but the top level `fcu` has not yet run its full sign-off, and the 1.0 GHz ECO
-revision has not started. This revision holds the RTL, its testbench, both levels placed at
-960 MHz, the bank routed to GDS and signed off, and a first routing of the top (R08) that still
-misses hold by 1 ps and two slew limits.
+The picture shows the placed top of the first full pass (R10): the four banks, drawn from their
+abstracts, in the corners, the resolved-tile buffers at the north end of the column, the quad
+FIFO above the south strip, and the AHB port buffers and repeaters in the channel between banks
+0 and 2. It is made by `flow/scripts/layout_image.py`.
 
-The layout picture shows the placed top: the four banks (drawn from their abstracts) in the
-corners, the resolved-tile buffers at the north end of the column and the quad FIFO above the
-south strip. It is made by `flow/scripts/layout_image.py`.
+## Status
+
+The base revision at 960 MHz is **not signed off**. Both levels are built from the committed
+scripts to GDS. `fcu_bank` passes its sign-off (SIGNOFF PASS, R09). `fcu` fails two sign-off
+checks, which stand in `signoff/pending` with their causes (R10):
+
+- `gatesim`: 12 of the 24 gate-level runs, those of the synthesized netlist from two of four
+  random starts, stop on a bank assertion 4 ns into the run. The bank's checks arm on the first
+  low of their reset, which a random start of the top can show them before the real reset. The
+  netlist is not at fault, and the fix changes RTL files (see RTL freeze).
+- `ir`: the static drop at the banks' centres is 1.56% against the top's 1.25%. The analysis
+  takes each bank's current at the centre of its supply straps; the top's grid was not changed
+  for it.
+
+One own check fails as well: the top's clock tree clocks the registers that face each bank 38 to
+52 ps ahead of the bank's own registers at SS, against a 30 ps bound (R10). Signed-off slack and
+flat timing include that skew and pass. The 1.0 GHz ECO revision has not started.
+
+## RTL freeze
+
+The RTL is frozen at commit `a6d211b` ("Arm the RTL assertions only after the first reset"), and
+the outlines and pins are fixed with it: the bank's core at 125.28 x 97.20 um and the top's die
+at 369.792 x 231.120 um (1.600:1), derived in the specification, section Outline at RTL freeze.
+A later RTL change needs a reason from a report, a review finding or a failing test. One is
+known: the arming of the bank's assertions above.
 
 ## Targets and results
 
-Figures are from this revision's runs, each named in the last column and recorded in `runs/`.
-Placement timing is at SS (0.63 V, 100 C) with 5% derates and ideal clocks, before the clock tree.
+Figures are from this revision's runs, named in the last column and recorded in `runs/`. Timing
+is at SS (0.63 V, 100 C) and FF with 5% derates and the specification's uncertainty. Sign-off
+figures come from `signoff run`, the others from the flow's own reports.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank signed off: setup +137.1 ps at SS, hold +3.9 ps at FF; top routed in a scratch build: setup +9.1 ps at SS, hold -1.0 ps at FF, two slew misses, not signed off | R07, R08 |
+| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +145.0 ps, hold +9.9 ps; top: setup +51.4 ps, hold +5.7 ps (`slack` passes at both levels) | R09, R10 |
+| Flat timing across the hierarchy | no negative slack | setup +40.0 ps at SS, hold +5.7 ps at FF, in both modes | R10 (`make flat-timing`) |
 | Core clock, ECO revision | 1.0 GHz | not started | |
-| Placement timing of the trial netlist | within 5% of the period (-52 ps) | met at both levels | R04, R05 |
-| Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03 (`test=workload`) |
-| Testbench | every run passes on the RTL | 12 of 12 runs pass | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30 and 20 of 20, bank 28 of 30 and 17 of 20 | R06 |
-| Coverage | 90% of lines and branches | 100% at both levels | `signoff run --only coverage` |
-| Bank size | about 21,000 placed cells | 22,094 placed, 24,735 routed with the clock tree and 1,755 hold buffers | R04, R07 |
-| Top size | about 10,000 placed cells | 12,055 placed cells, 5 SRAMs | R05 |
-| SLVT share | at most 35% of cells per level | bank 0.1% routed, top 0.01% placed | R07, R05 |
-| Bank start utilization | 52% | 52% | R04 |
-| Channels | at most 12 um | 10.80 and 9.94 um | R05 |
-| Outline | about 1.6:1 | 362.88 x 226.80 um (1.600) | R05 |
-| Static IR drop | 2.5% in all, 1.25% per level | bank 0.64%; top not run | R07 |
-| Sign-off | SIGNOFF PASS at every level | `fcu_bank`: see R07; `fcu`: not run in full | R07 |
+| Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03, both sign-off runs |
+| Testbench | every run passes on the RTL and the netlists | every run on the RTL; gate-level: bank 24 of 24, top 12 of 24 | R09, R10 |
+| Mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30 and 20 of 20, bank 28 of 30 and 17 of 20 | R09, R10 |
+| Coverage | 90% of lines and branches | 100% at both levels, in CI | `signoff run --only coverage` |
+| Bank size | about 21,000 placed cells | 21,199 synthesized, 22,222 placed, 25,367 routed with 2,248 hold buffers | R09 |
+| Top size | about 10,000 placed cells | 10,695 synthesized, 11,929 placed, 14,487 routed with 1,756 hold buffers | R10 |
+| SLVT share | at most 35% of cells per level | bank 0.1%, top 0.3% | `make check-final` |
+| Bank start utilization | 52% | 52% with taps (51.3% before) | R09 |
+| Channels | at most 12 um | 10.80 um between north and south banks, 9.94 um beside the column | `make check-final` |
+| Outline | about 1.6:1 | 369.792 x 231.120 um (1.600) | R10 |
+| Clock skew at port registers | within 30 ps of their mean | bank 14.7 ps, top 28.5 ps (SS) | R09, R10 |
+| Boundary registers against the banks' registers | balanced (our bound: 30 ps) | 38 to 52 ps apart at SS, failing | R10 |
+| Static IR drop | 2.5% in all, 1.25% per level | bank 0.68%; top 1.56%, failing | R09, R10 |
+| DRC, LVS | clean | 0 DRC and LVS passing at both levels | R09, R10 |
+| Sign-off | SIGNOFF PASS at every level | `fcu_bank` PASS; `fcu` OPEN, 27 checks passed, `gatesim` and `ir` failing and pending | R09, R10 |
 
 `BLEND_SAMPLES` is 4, the plan's value, because only 4 meets the locked throughput goal (R01).
+
+## Own checks
+
+`signoff` is the project's sign-off. Our own scripts cover what it does not measure, and each has
+been seen to fail on a bad copy of a real input (`make check-negative`, `make flat-timing-negative`).
+
+| Check | Script | Target |
+|---|---|---|
+| SLVT share, final utilization, skew and insertion, port-register spread, boundary balance, pin listing | `flow/scripts/check_final.py` (`make LEVEL=... check-final`) | finished level |
+| Floorplan, channels, pin sides and lanes, macro orientation, routing layers, scan structure | `flow/scripts/check_floorplan.py`, `ci_checks.tcl` | placed level, in CI |
+| Flat timing, SS and FF, `func` and `shift` | `tests/flat/run.sh` (`make flat-timing`) | both finished levels |
+| Scan shift through every chain | `tests/scan/run.sh` (`make scan-sim`) | both finished levels |
+| Four-state reset simulation | `tests/xcheck/run.sh` (`make test-xcheck`) | RTL, in CI |
 
 ## Layout of the repository
 
@@ -53,9 +91,9 @@ Placement timing is at SS (0.63 V, 100 C) with 5% derates and ideal clocks, befo
 | `macros/` | our own behavioural models of the four SRAM masters |
 | `tb/` | the self-checking top-level testbench and its transaction-level reference model |
 | `model/` | the bit-exact Python reference model and the vector generator |
-| `tests/` | model tests, generated test vectors (`tests/cases/`), the four-state reset simulation |
+| `tests/` | model tests, generated test vectors (`tests/cases/`), the four-state reset simulation, scan shift simulation, flat timing and the negative cases of the own checks |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | OpenROAD and Yosys stages (`scripts/`) and each level's floorplan, pins and grid (`fcu_bank/`, `fcu/`) |
+| `flow/` | OpenROAD and Yosys stages (`scripts/`) and each level's settings, floorplan, pins and grid (`fcu_bank/`, `fcu/`) |
 | `signoff/` | sign-off configuration per level, the locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface description, design review |
@@ -63,17 +101,24 @@ Placement timing is at SS (0.63 V, 100 C) with 5% derates and ideal clocks, befo
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with
-its built-in slang front end, Verilator 5, Icarus Verilog, GNU make, Python 3 with pytest, and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command (the project's sign-off), OpenROAD with its
+`sta`, Yosys with its built-in slang front end, Verilator 5, Icarus Verilog, GNU make, Python 3
+with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, four-state reset simulation, `signoff run --only lock,design,bench,mutants`, the bank flow through global placement with the floorplan checks, and `signoff run --early` at both levels |
-| `make LEVEL=fcu_bank place` | the bank from RTL to a placed database in `build/fcu_bank/` |
-| `make LEVEL=fcu place` | the top, with the bank's views |
+| `make test` | the test command that CI runs: model tests, four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through scan stitching with the floorplan checks and their negative cases, and `signoff run --early` at both levels |
+| `make signoff` | the whole rebuild of both levels to GDS, both sign-off runs and every own check with its negative cases; fails at the end if any step failed (`build/signoff/status.txt`) |
+| `make LEVEL=fcu_bank gds views` | the bank to GDS and its abstract and timing views, one corner a session |
+| `make LEVEL=fcu gds` | the top to GDS on the bank's views |
+| `make LEVEL=... check-final` | the own checks of a finished level |
+| `make flat-timing` | flat timing of the top with its four banks |
 | `make scan-sim` | the scan shift simulation of every chain at both levels |
 
-`build/` is created by the flow and is never committed.
+The flow's stages are synthesis, floorplan, global placement, scan stitching, placement, clock
+tree, global route, detailed route, a repair on the routed and extracted level that routes its
+changes again, fill, the final database and the GDS. A stage reruns when the content of its
+inputs changes. On 8 threads the bank takes about 40 minutes to GDS and the top about 50, and
+`build/` is never committed.
