@@ -15,7 +15,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 8.64 -offset 2.0
+# Sign-off takes each bank's current at the centre of each of its M6 straps, so the V6 vias
+# nearest that point carry it. M7 pairs every 4.32 um, not 8.64, halve that distance and
+# double the vias into each bank (drop 1.56% at 8.64, R10).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 4.32 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
