@@ -162,11 +162,11 @@ and so does the four-state simulation. Both levels were built to GDS and run thr
 sign-off in the first full pass. The bank passes (R09), which covers DR-3 and DR-15 for the bank
 at 960 MHz and gives DR-14's figure: 2,248 hold buffers in the bank after repair at FF with a
 15 ps margin, against the plan's estimate of about 450. The top's sign-off (R10) covers DR-16
-(``clocks`` and ``sdc`` pass with port registers within 28.5 ps of their mean), R2-1 (the output
-budgets of ``frag_ready`` and ``wb_valid`` in ``slack`` and ``sdc``) and R2-3 (``hresetn`` timed
-against its 1.25 ns budget in ``slack``), and the top's 1,756 hold buffers complete DR-14. The
-top fails ``gatesim`` from two random starts, where a bank assertion arms on a reset glitch of
-the random start (R10), and ``ir``.
+(``clocks`` and ``sdc`` pass, though our own check reads the port registers up to 34.7 ps from
+their mean against the specification's 30 ps), R2-1 (the output budgets of ``frag_ready`` and
+``wb_valid`` in ``slack`` and ``sdc``) and R2-3 (``hresetn`` timed against its 1.25 ns budget
+in ``slack``), and the top's 1,568 hold buffers complete DR-14. The top fails ``gatesim`` from
+random starts, where a bank assertion arms on a reset glitch of the random start (R10).
 Not run: the bank at 1.0 GHz (DR-3).
 
 Two limits of the bench are known. It cannot look inside ``dut``, so the rule of DR-1 that each

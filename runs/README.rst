@@ -101,13 +101,23 @@ the standard-cell area without macros. The records beside this table give the ca
      - R10
    * - top with rows in the west channel, sign-off
      - fcu
-     - GDS, full sign-off (FAIL: gatesim, ir)
+     - GDS, full sign-off (OPEN: gatesim, ir)
      - 0 (worst +51.4)
      - 0
      - +5.7 at FF
      - 0
      - 0
      - 2,137 (14,487 cells)
+     - R10
+   * - top with twice the M7 straps, sign-off
+     - fcu
+     - GDS, full sign-off (OPEN: gatesim)
+     - 0 (worst +42.1)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0
+     - 2,128 (14,339 cells)
      - R10
    * - bench, workload before the credit fix
      - fcu

@@ -18,20 +18,17 @@ FIFO above the south strip, and the AHB port buffers and repeaters in the channe
 ## Status
 
 The base revision at 960 MHz is **not signed off**. Both levels are built from the committed
-scripts to GDS. `fcu_bank` passes its sign-off (SIGNOFF PASS, R09). `fcu` fails two sign-off
-checks, which stand in `signoff/pending` with their causes (R10):
+scripts to GDS. `fcu_bank` passes its sign-off (SIGNOFF PASS, R09). `fcu` passes every sign-off
+check but `gatesim` (SIGNOFF OPEN), which stands in `signoff/pending` with its cause (R10): gate-level runs from
+random starts stop on a bank assertion 4 ns into the run. The bank's checks arm on the first low
+of their reset, which a random start of the top can show them before the real reset. The
+netlists are not at fault, and the fix changes RTL files (see RTL freeze).
 
-- `gatesim`: 12 of the 24 gate-level runs, those of the synthesized netlist from two of four
-  random starts, stop on a bank assertion 4 ns into the run. The bank's checks arm on the first
-  low of their reset, which a random start of the top can show them before the real reset. The
-  netlist is not at fault, and the fix changes RTL files (see RTL freeze).
-- `ir`: the static drop at the banks' centres is 1.56% against the top's 1.25%. The analysis
-  takes each bank's current at the centre of its supply straps; the top's grid was not changed
-  for it.
-
-One own check fails as well: the top's clock tree clocks the registers that face each bank 38 to
-52 ps ahead of the bank's own registers at SS, against a 30 ps bound (R10). Signed-off slack and
-flat timing include that skew and pass. The 1.0 GHz ECO revision has not started.
+Two own checks fail at the top and stand in `signoff/pending` as project rows (R10). The clock
+tree clocks the registers that face each bank 36 to 51 ps ahead of the bank's own registers at
+SS, against a 30 ps bound, and the clk port registers lie up to 34.7 ps from their mean, against
+the specification's 30 ps. Signed-off slack and flat timing include both skews and pass. The
+1.0 GHz ECO revision has not started.
 
 ## RTL freeze
 
@@ -49,24 +46,24 @@ figures come from `signoff run`, the others from the flow's own reports.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +145.0 ps, hold +9.9 ps; top: setup +51.4 ps, hold +5.7 ps (`slack` passes at both levels) | R09, R10 |
-| Flat timing across the hierarchy | no negative slack | setup +40.0 ps at SS, hold +5.7 ps at FF, in both modes | R10 (`make flat-timing`) |
+| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +145.0 ps, hold +9.9 ps; top: setup +42.1 ps, hold +2.7 ps (`slack` passes at both levels) | R09, R10 |
+| Flat timing across the hierarchy | no negative slack | setup +30.8 ps at SS, hold +2.7 ps at FF, in both modes | R10 (`make flat-timing`) |
 | Core clock, ECO revision | 1.0 GHz | not started | |
 | Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03, both sign-off runs |
-| Testbench | every run passes on the RTL and the netlists | every run on the RTL; gate-level: bank 24 of 24, top 12 of 24 | R09, R10 |
+| Testbench | every run passes on the RTL and the netlists | every run on the RTL; gate-level: bank 24 of 24, top 0 of 24 (pending, see Status) | R09, R10 |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30 and 20 of 20, bank 28 of 30 and 17 of 20 | R09, R10 |
 | Coverage | 90% of lines and branches | 100% at both levels, in CI | `signoff run --only coverage` |
 | Bank size | about 21,000 placed cells | 21,199 synthesized, 22,222 placed, 25,367 routed with 2,248 hold buffers | R09 |
-| Top size | about 10,000 placed cells | 10,695 synthesized, 11,929 placed, 14,487 routed with 1,756 hold buffers | R10 |
-| SLVT share | at most 35% of cells per level | bank 0.1%, top 0.3% | `make check-final` |
+| Top size | about 10,000 placed cells | 10,695 synthesized, 11,933 placed, 14,339 routed with 1,568 hold buffers | R10 |
+| SLVT share | at most 35% of cells per level | bank 0.1%, top 0.4% | `make check-final` |
 | Bank start utilization | 52% | 52% with taps (51.3% before) | R09 |
 | Channels | at most 12 um | 10.80 um between north and south banks, 9.94 um beside the column | `make check-final` |
 | Outline | about 1.6:1 | 369.792 x 231.120 um (1.600) | R10 |
-| Clock skew at port registers | within 30 ps of their mean | bank 14.7 ps, top 28.5 ps (SS) | R09, R10 |
-| Boundary registers against the banks' registers | balanced (our bound: 30 ps) | 38 to 52 ps apart at SS, failing | R10 |
-| Static IR drop | 2.5% in all, 1.25% per level | bank 0.68%; top 1.56%, failing | R09, R10 |
+| Clock skew at port registers | within 30 ps of their mean | bank 14.7 ps; top 34.7 ps at SS, failing (28.5 ps on the build before) | R09, R10 |
+| Boundary registers against the banks' registers | balanced (our bound: 30 ps) | 36 to 51 ps apart at SS, failing | R10 |
+| Static IR drop | 2.5% in all, 1.25% per level | bank 0.68%; top 0.88% (1.56% before the M7 straps were doubled) | R09, R10 |
 | DRC, LVS | clean | 0 DRC and LVS passing at both levels | R09, R10 |
-| Sign-off | SIGNOFF PASS at every level | `fcu_bank` PASS; `fcu` OPEN, 27 checks passed, `gatesim` and `ir` failing and pending | R09, R10 |
+| Sign-off | SIGNOFF PASS at every level | `fcu_bank` PASS; `fcu` OPEN: 28 checks pass, `gatesim` fails and is pending | R09, R10 |
 
 `BLEND_SAMPLES` is 4, the plan's value, because only 4 meets the locked throughput goal (R01).
 
