@@ -66,3 +66,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min = 470
+
+# outline fixed at RTL freeze: 369.792 x 231.120 um, 1.6:1, from the banks at 52% start
+# utilization, channels of at most 12 um and the column that holds the resolved-tile buffers
+[[goal]]
+figure = "die_area_um2"
+max = 85470

@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline fixed at RTL freeze: core 125.28 x 97.20 um at 52% start utilization, die 129.60 x 101.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 13160

@@ -44,11 +44,18 @@ module fcu_bank_queue #(
   assign head = count == 3'd0 ? push_data : entry[read_ptr];
 
 `ifndef SYNTHESIS
-  // Checks start after the first reset, because gate-level runs begin from random states
+  // Checks start once the reset has been low for eight cycles in a row. Gate-level runs
+  // begin from random states, and the reset synchroniser and the registers behind it can
+  // show a few low cycles from that start before the real reset arrives.
+  logic [3:0] reset_low_cycles = 4'd0;
   logic checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n)
+      reset_low_cycles <= 4'd0;
+    else if (reset_low_cycles != 4'd8)
+      reset_low_cycles <= reset_low_cycles + 4'd1;
+    if (!rst_n && reset_low_cycles == 4'd7)
       checks_armed <= 1'b1;
   end
 
