@@ -203,6 +203,10 @@ flat-timing:
 flat-timing-negative:
 	bash tests/flat/run.sh --negative $(FLAT_REPORTS)
 
+# ECO revision at 1.0 GHz and hand-off views
+-include eco/eco.mk
+-include flow/handoff.mk
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------

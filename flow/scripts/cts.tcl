@@ -198,6 +198,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Level's own tree adjustments
+if {[file exists $::env(LEVEL_DIR)/cts.tcl]} {
+  source $::env(LEVEL_DIR)/cts.tcl
+}
+
 detailed_placement
 
 # Constraints on the built tree
