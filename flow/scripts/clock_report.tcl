@@ -5,59 +5,13 @@
 # register's active edge, macros left out.
 set clock_file [open $reports/${stage}_clocks.txt w]
 
-set port_registers {}
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_name $port]]} {
-    lappend inputs $port
-  }
-}
-# An output tied to a constant has no net to trace from, and a path from an input
-# straight to an output ends at a port, which no register owns.
-set outputs {}
-foreach port [all_outputs] {
-  if {[[sta::sta_to_db_port $port] getNet] ne "NULL"} {
-    lappend outputs $port
-  }
-}
-foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-  [get_fanin -to $outputs -startpoints_only -flat]] {
-  if {![$pin is_top_level_port]} {
-    dict set port_registers [get_name [$pin instance]] 1
-  }
-}
+source $::env(FLOW_DIR)/scripts/register_groups.tcl
+set port_registers [port_registers]
 
 # Boundary registers
 # At a top, the registers that drive a block's inputs or take its outputs are listed for
 # each block, so that their balance with the block's own registers can be read.
-set boundary_registers {}
-if {[info exists ::env(BLOCKS)]} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
-      continue
-    }
-    set block_inputs {}
-    set block_outputs {}
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if {[get_property $pin is_clock] || [string match scan_* [get_property $pin lib_pin_name]]} {
-        continue
-      }
-      if {[get_property $pin direction] eq "input"} {
-        lappend block_inputs $pin
-      } else {
-        lappend block_outputs $pin
-      }
-    }
-    set members {}
-    foreach pin [concat [get_fanin -to $block_inputs -startpoints_only -flat] \
-      [get_fanout -from $block_outputs -endpoints_only -flat]] {
-      if {![$pin is_top_level_port]} {
-        dict set members [get_name [$pin instance]] 1
-      }
-    }
-    dict set boundary_registers [$inst getName] $members
-  }
-}
+set boundary_registers [boundary_registers]
 
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure $clock] name pins means

@@ -1,0 +1,205 @@
+# Top's clock tree: the banks' insertion delay and the port registers
+
+source $::env(FLOW_DIR)/scripts/register_groups.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival_ps {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [dict get [dict get $arrivals clk] $corner]}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Bank insertion from the views
+# A bank's view gives the earliest and latest arrival at its registers behind the clock pin
+# (min and max_clock_tree_path). We take their mid point as the bank's own mean insertion.
+set bank_insertion {}
+foreach {corner suffix} {ss SS ff FF} {
+  set view [open $::env(BLOCK_VIEWS)/fcu_bank_$suffix.lib]
+  set text [read $view]
+  close $view
+  set ends {}
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} {
+      error "cts: no ${side}_clock_tree_path in the bank's $suffix view"
+    }
+    lappend ends $value
+  }
+  dict set bank_insertion $corner [mean $ends]
+  puts [format "cts: bank insertion at %s %.1f to %.1f ps" $corner {*}$ends]
+}
+
+set banks [dict keys [set facing [boundary_registers]]]
+
+# Mean arrival at a bank's registers less that at the top's registers that face it, for
+# every bank and both corners.
+proc bank_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set offsets {}
+  foreach bank $::banks {
+    set members [dict get $::facing $bank]
+    foreach corner {ss ff} {
+      set arrivals {}
+      dict for {pin corners} $pins {
+        if {[dict exists $members [get_name [$pin instance]]]} {
+          lappend arrivals [expr {1e12 * [dict get $corners $corner]}]
+        }
+      }
+      set inside [expr {[clock_arrival_ps [get_pins $bank/clk] $corner] + [dict get $::bank_insertion $corner]}]
+      dict set offsets $bank $corner [expr {$inside - [mean $arrivals]}]
+    }
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  dict for {bank corners} $offsets {
+    dict for {corner offset} $corners {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+  return $worst
+}
+
+# Register branch
+# The builder balances the register tree against the bank tree with a chain of delay
+# buffers at the register tree's root, sized from its own estimate of the banks' insertion.
+# That left the top's boundary registers 40 to 50 ps ahead of the banks' registers at SS,
+# so we rebuild the chain here and choose its length from measured arrivals. The fork is
+# the last net that both a bank's clock pin and a register reach from the root.
+set block [ord::get_db_block]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc nets_to_root {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $nets
+}
+
+set bank_path [nets_to_root [[$block findInst [lindex $banks 0]] findITerm clk]]
+set register_pin [lindex [dict keys [lindex [::clock_arrival::measure clk] 1]] 0]
+set register_path [nets_to_root [sta::sta_to_db_pin $register_pin]]
+set fork ""
+foreach net $register_path {
+  if {[lsearch -exact $bank_path $net] >= 0} {
+    set fork $net
+    break
+  }
+}
+if {$fork eq ""} {
+  error "cts: no common net between the bank and register trees"
+}
+
+# The chain runs from the fork to the first buffer that drives more than one load.
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set head [driver_of [lindex $register_path [expr {[lsearch -exact $register_path $fork] - 1}]]]
+set chain {}
+while {1} {
+  set loads [loads_of [[$head findITerm Y] getNet]]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  lappend chain $head
+  set head [[lindex $loads 0] getInst]
+}
+set head_input [$head findITerm A]
+puts "cts: register branch leaves [$fork getName] through [llength $chain] single-load buffers to [$head getName]"
+
+# Take the chain out, so the branch head hangs on the fork.
+foreach cell $chain {
+  set output [[$cell findITerm Y] getNet]
+  odb::dbInst_destroy $cell
+  if {[llength [$output getITerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+$head_input connect $fork
+
+# New chain
+# Stages stand on the line from the fork's driver to the branch head, all of one master,
+# and we keep the length whose worst bank offset over both corners is smallest.
+set stage_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+lassign [[driver_of $fork] getLocation] start_x start_y
+lassign [$head getLocation] end_x end_y
+
+proc build_chain {length} {
+  set net $::fork
+  set cells {}
+  for {set stage 1} {$stage <= $length} {incr stage} {
+    set cell [odb::dbInst_create $::block $::stage_master clkdelay_$stage]
+    set output [odb::dbNet_create $::block clknet_delay_$stage]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    set share [expr {double($stage) / ($length + 1)}]
+    $cell setLocation [expr {round($::start_x + $share * ($::end_x - $::start_x))}] \
+      [expr {round($::start_y + $share * ($::end_y - $::start_y))}]
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+    set net $output
+  }
+  $::head_input disconnect
+  $::head_input connect $net
+  return $cells
+}
+
+proc remove_chain {cells} {
+  foreach cell $cells {
+    set output [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+  $::head_input disconnect
+  $::head_input connect $::fork
+}
+
+set best_length 0
+set best_offset inf
+for {set length 0} {$length <= 16} {incr length} {
+  set cells [build_chain $length]
+  estimate_parasitics -placement
+  set offsets [bank_offsets]
+  set worst [worst_offset $offsets]
+  puts [format "cts: %2d delay stages, worst bank offset %5.1f ps (%s)" $length $worst \
+    [join [lmap {bank corners} $offsets { format "%s %+.1f/%+.1f" $bank {*}[dict values $corners] }] ", "]]
+  remove_chain $cells
+  if {$worst < $best_offset} {
+    set best_length $length
+    set best_offset $worst
+  } elseif {$worst > $best_offset + 20} {
+    break
+  }
+}
+build_chain $best_length
+estimate_parasitics -placement
+puts [format "cts: %d delay stages between the fork and the register tree, worst bank offset %.1f ps" \
+  $best_length $best_offset]
