@@ -12,6 +12,12 @@ HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 10
 
+# The shift-mode passes see the scan links, flop to neighbouring flop on one clock leaf,
+# which extraction and flat timing barely move. A direct link has about 17 ps of hold at
+# FF, so the functional margins gave 900 of the bank's 2,157 hold buffers to links that
+# had 8 to 15 ps.
+SHIFT_HOLD_MARGIN ?= 8
+
 # Clock tree options beyond the buffer list
 CTS_ARGS ?=
 
@@ -22,7 +28,7 @@ BLOCK_GDS := $(foreach block,$(BLOCKS),$(patsubst %/views,%,$(BLOCK_VIEWS))/6_fi
 
 -include $(LEVEL_DIR)/backend.mk
 
-export SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN CTS_ARGS ROUTE_ADJUSTMENTS BLOCK_GDS
+export SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN CTS_ARGS ROUTE_ADJUSTMENTS BLOCK_GDS
 
 BLOCK_LIBS := $(foreach block,$(BLOCKS),$(foreach corner,SS FF,$(BLOCK_VIEWS)/$(block)_$(corner).lib))
 

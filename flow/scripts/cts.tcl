@@ -91,9 +91,12 @@ clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buff
 
 # SRAM clock pins onto the register tree
 # From the SRAM's own clock net we follow the tree down to the leaf buffers that clock
-# registers. Each SRAM pin gets a copy of the nearest leaf buffer, fed from the same net
-# and placed beside the pin, so it is clocked together with the registers around it. An
-# SRAM pin hung on a leaf itself, 20 to 45 um away, came 50 to 100 ps late.
+# registers. Each SRAM pin gets a copy of the nearest leaf buffer, placed beside the pin.
+# An SRAM pin hung on a leaf itself, 20 to 45 um away, came 50 to 100 ps late. The copy
+# is fed from one level above the leaf, so the SRAM is clocked about 20 ps ahead of the
+# registers around it. That is useful skew both ways: the SRAM's 50 ps hold time cost two
+# to three hold buffers an input at FF, and its read paths are the bank's longest
+# (187 ps of slack at SS against 268 ps for its inputs, 222 and 241 ps once fed earlier).
 set ::register_clocks {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -163,7 +166,14 @@ foreach pair $sram_clocks {
   set clone [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$clones]
   set clone_net [odb::dbNet_create $block clknet_sram_$clones]
   $clone_net setSigType CLOCK
-  [$clone findITerm A] connect [[$nearest findITerm A] getNet]
+  set leaf_net [[$nearest findITerm A] getNet]
+  set feed $leaf_net
+  foreach driver [$leaf_net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  [$clone findITerm A] connect $feed
   [$clone findITerm Y] connect $clone_net
   $iterm connect $clone_net
   place_beside $clone $iterm
@@ -229,7 +239,7 @@ with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -ve
 # Functional mode holds scan_en low, which hides every scan link from the timer. We free it
 # for one more hold pass, so the links between neighbouring flops get their delay cells too.
 unset_case_analysis [get_ports scan_en]
-with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose}
+with_port_buffers_free {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose}
 set_case_analysis 0 [get_ports scan_en]
 
 # Legal placement

@@ -41,7 +41,7 @@ with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -ve
 # As after the tree, scan_en is freed for one more hold pass, since routing moves the
 # links between neighbouring flops as well.
 unset_case_analysis [get_ports scan_en]
-with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose}
+with_port_buffers_free {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose}
 set_case_analysis 0 [get_ports scan_en]
 
 # The repairs moved and added cells, so we legalize them and reroute only their nets.

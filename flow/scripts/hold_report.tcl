@@ -1,16 +1,22 @@
 # Hold buffers of a final database by the endpoint class they serve
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
-read_db $::env(BUILD_DIR)/6_final.odb
+set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "6_final"}]
+read_db $::env(BUILD_DIR)/$stage.odb
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
-}
 set_propagated_clock [all_clocks]
+if {[file exists $::env(BUILD_DIR)/$stage.spef]} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(BUILD_DIR)/$stage.spef
+  }
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
-set report [open $::env(BUILD_DIR)/reports/6_final_hold.txt w]
+set report [open $::env(BUILD_DIR)/reports/${stage}_hold.txt w]
 
 # Endpoint classes
 # A hold buffer chain ends at the pins that its last buffer drives. We follow each chain
@@ -34,7 +40,19 @@ proc pin_class {iterm} {
   if {[string match DFF* [$master getName]] || [string match ICG* [$master getName]]} {
     return "register D"
   }
-  return "logic ($pin of [$master getName])"
+  # Through logic, the class of the endpoints that the pin reaches
+  set classes {}
+  foreach endpoint [get_fanout -from [get_pins [[$iterm getInst] getName]/$pin] -endpoints_only -flat] {
+    if {[$endpoint is_top_level_port]} {
+      set class "output port"
+    } else {
+      set class [pin_class [sta::sta_to_db_pin $endpoint]]
+    }
+    if {$class ni $classes} {
+      lappend classes $class
+    }
+  }
+  return [join [lsort $classes] ", "]
 }
 
 proc chain_ends {net} {
@@ -145,8 +163,8 @@ foreach {mode case} {func 0 shift 1} {
       if {[$start is_top_level_port]} {
         continue
       }
-      set launch [get_pins -quiet -of_objects [$start instance] -filter "is_clock"]
-      set capture [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"]
+      set launch [lindex [get_pins -quiet -of_objects [$start instance] -filter "is_clock"] 0]
+      set capture [lindex [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"] 0]
       if {$launch eq "" || $capture eq ""} {
         continue
       }
