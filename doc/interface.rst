@@ -356,6 +356,16 @@ Stall pulses
    plus any cycle held for the same-pixel eviction hazard. Its latency relative to the bank's
    cycle 0 is exactly that of ``frag_credit``. It is status only and carries no flow control.
 
+Eviction hazard
+   An evicting fragment writes its tile color back in its cycle 7, or in cycle 8 when a later
+   eviction reads the tile color SRAM in cycle 7 (an eviction reads it in its own cycle 3). From
+   the evicting fragment's cycle 2 up to and including that write, a fragment of the same pixel
+   (same ``frag_quad``) is held in cycle 0, with one ``frag_stall`` pulse for each cycle held.
+   A held fragment's cycle 0 is the cycle in which it is let go, and the cycles of the evicting
+   fragment run on while the bank holds. Two evicting fragments of one pixel back to back
+   therefore give seven stall pulses in a row, one for the first eviction and six for the hazard,
+   and the second fragment leaves cycle 0 eight cycles after the first.
+
 Commit
    A fragment has committed by the end of its cycle 5, counting only cycles without a stall.
 
@@ -366,10 +376,17 @@ Tile end and drain
    ``q`` order, ``drain_last`` on ``q`` = 255. Its drain credit counter resets to 3, every
    ``drain_valid`` spends one and every ``drain_credit`` pulse returns one.
 
+   Fragments of the next tile may be sent against the remaining credits before the drain has
+   finished. They wait in the queue, and the first of them enters the input register, with its
+   ``frag_credit`` pulse, only after the cycle in which ``drain_last`` is 1. The top itself never
+   does this, because quads of the next tile wait in its FIFO.
+
 Settings
    ``clear_color`` and ``occlusion_enable`` carry the settings of the tile whose fragments are
    being sent, and change only between the ``drain_last`` of one tile and the first fragment of
-   the next, at the latest in the cycle in which that fragment is sent.
+   the next, at the latest in the cycle in which that fragment is sent. When fragments of the
+   next tile already wait in the queue, the settings change in the cycle of ``drain_last`` or in
+   the cycle after it.
 
 Events
    ``event_empty``, ``event_occluded`` and ``event_evict`` are valid for one cycle per fragment

@@ -1,4 +1,4 @@
-# fcu_bank: the bank partition, tested where it stands by the top's bench
+# fcu_bank: the bank partition, tested where it stands by the top's bench and at its own ports
 include = "signoff/fcu_bank.limits.toml"
 design = "designs/fcu_bank.json"
 
@@ -6,6 +6,22 @@ design = "designs/fcu_bank.json"
 synth = "build/fcu_bank/1_synth.v"
 odb = "build/fcu_bank/6_final.odb"
 gds = "build/fcu_bank/6_final.gds"
+
+# Bank bench at the partition's ports, for what the top never sends
+[[extra_bench]]
+top = "fcu_bank_tb"
+files = ["tb/fcu_tb_model.sv", "tb/fcu_bank_tb.sv"]
+plusargs = [
+  "+test=examples",
+  "+test=hazard +seed=2",
+  "+test=waiting +seed=3",
+  "+test=tile_end +seed=4",
+  "+test=drain_credit +seed=5",
+  "+test=layers +seed=6",
+  "+test=reset +seed=7",
+  "+test=random +seed=1",
+  "+test=random +seed=8",
+]
 
 [[mode]]
 name = "func"
