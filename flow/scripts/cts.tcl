@@ -233,14 +233,7 @@ estimate_parasitics -placement
 
 # Timing repair, SS and FF together
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose}
-
-# Shift hold
-# Functional mode holds scan_en low, which hides every scan link from the timer. We free it
-# for one more hold pass, so the links between neighbouring flops get their delay cells too.
-unset_case_analysis [get_ports scan_en]
-with_port_buffers_free {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose}
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $::env(HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
 
 # Legal placement
 detailed_placement

@@ -47,10 +47,7 @@ global_route -start_incremental
 # which the margins cover.
 with_port_buffers_free {repair_design -slew_margin 10 -cap_margin 10}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-with_port_buffers_free {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose}
-unset_case_analysis [get_ports scan_en]
-with_port_buffers_free {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose}
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $::env(ECO_HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
 
 # Changed cells
 set changed {}

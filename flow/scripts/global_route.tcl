@@ -35,14 +35,7 @@ global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -v
 estimate_parasitics -global_routing
 with_port_buffers_free {repair_design -slew_margin 20 -cap_margin 20}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-with_port_buffers_free {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose}
-
-# Shift hold
-# As after the tree, scan_en is freed for one more hold pass, since routing moves the
-# links between neighbouring flops as well.
-unset_case_analysis [get_ports scan_en]
-with_port_buffers_free {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose}
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $::env(HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
 
 # The repairs moved and added cells, so we legalize them and reroute only their nets.
 global_route -start_incremental

@@ -61,3 +61,19 @@ proc buffer_inputs {master} {
   }
   puts "port_buffers: $added inputs buffered"
 }
+
+# Hold repair in both modes
+# The kit's scan flops check hold at SI whatever scan_en holds, so a functional pass would
+# bring every scan link up to the functional margin. It leaves them out, and the shift pass
+# after it, with scan_en free, repairs them to their own margin.
+proc repair_hold {margin shift_margin} {
+  set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*"]
+  set scan_inputs [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SI"]
+  set_false_path -hold -to $scan_inputs
+  with_port_buffers_free {repair_timing -hold -hold_margin $margin -verbose}
+  unset_path_exceptions -hold -to $scan_inputs
+
+  unset_case_analysis [get_ports scan_en]
+  with_port_buffers_free {repair_timing -hold -hold_margin $shift_margin -verbose}
+  set_case_analysis 0 [get_ports scan_en]
+}
