@@ -135,14 +135,14 @@ set head_input [$head findITerm A]
 puts "cts: register branch leaves [$fork getName] through [llength $chain] single-load buffers to [$head getName]"
 
 # Take the chain out, so the branch head hangs on the fork.
+set chain_nets [lmap cell $chain { [$cell findITerm Y] getNet }]
 foreach cell $chain {
-  set output [[$cell findITerm Y] getNet]
   odb::dbInst_destroy $cell
-  if {[llength [$output getITerms]] == 0} {
-    odb::dbNet_destroy $output
-  }
 }
 $head_input connect $fork
+foreach net $chain_nets {
+  odb::dbNet_destroy $net
+}
 
 # New chain
 # Stages stand on the line from the fork's driver to the branch head, all of one master,
@@ -203,3 +203,71 @@ build_chain $best_length
 estimate_parasitics -placement
 puts [format "cts: %d delay stages between the fork and the register tree, worst bank offset %.1f ps" \
   $best_length $best_offset]
+
+# Port registers
+# The builder hangs a few registers on buffers above the leaves, and a port register there
+# came 36 ps ahead of the clock's mean at SS, against the 30 ps that the port budgets allow.
+# A port register more than 20 ps off the mean moves to the leaf within 25 um whose
+# registers lie nearest the mean, and a leaf takes at most two of them.
+set port_limit 20.0
+set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+lassign [::clock_arrival::measure clk] name pins means
+set clock_mean [expr {1e12 * [dict get $means ss]}]
+set leaf_arrivals {}
+dict for {pin corners} $pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict lappend leaf_arrivals $net [expr {1e12 * [dict get $corners ss]}]
+}
+set ports [port_registers]
+set taken {}
+set moved 0
+dict for {pin corners} $pins {
+  if {![dict exists $ports [get_name [$pin instance]]]} {
+    continue
+  }
+  set offset [expr {1e12 * [dict get $corners ss] - $clock_mean}]
+  if {abs($offset) <= $port_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_offset abs($offset)
+  dict for {net arrivals} $leaf_arrivals {
+    if {[dict exists $taken $net] && [dict get $taken $net] >= 2} {
+      continue
+    }
+    lassign [[driver_of $net] getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
+      continue
+    }
+    set leaf_offset [expr {abs([mean $arrivals] - $clock_mean)}]
+    if {$leaf_offset < $best_offset} {
+      set best $net
+      set best_offset $leaf_offset
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: %s stays %+.1f ps off the mean, no better leaf within reach" [get_full_name $pin] $offset]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr taken $best
+  incr moved
+  puts [format "cts: %s from %+.1f ps to the leaf of %s, %.1f ps off the mean" [get_full_name $pin] $offset \
+    [[driver_of $best] getName] $best_offset]
+}
+estimate_parasitics -placement
+puts "cts: $moved port registers moved to other leaves"
+lassign [::clock_arrival::measure clk] name pins means
+foreach corner {ss ff} {
+  set clock_mean [expr {1e12 * [dict get $means $corner]}]
+  set furthest 0.0
+  dict for {pin corners} $pins {
+    if {[dict exists $ports [get_name [$pin instance]]]} {
+      set furthest [expr {max($furthest, abs(1e12 * [dict get $corners $corner] - $clock_mean))}]
+    }
+  }
+  puts [format "cts: port registers at %s within %.1f ps of the clock's mean" $corner $furthest]
+}

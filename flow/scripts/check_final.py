@@ -49,7 +49,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("--clocks", help="clock report of the database (default: BUILD_DIR/reports/6_final_clocks.txt)")
 parser.add_argument("--pins", help="hand-off pin listing (default: BUILD_DIR/reports/pins.txt)")
-parser.add_argument("--block-clocks", help="the blocks' own clock report (default: beside BLOCK_VIEWS, reports/6_final_clocks.txt)")
+parser.add_argument("--block-views", help="folder of the blocks' timing views (default: BLOCK_VIEWS)")
 arguments = parser.parse_args()
 
 level = os.environ["LEVEL"]
@@ -57,9 +57,7 @@ build_dir = os.environ.get("BUILD_DIR", f"build/{level}")
 clocks_path = arguments.clocks or os.path.join(build_dir, "reports", "6_final_clocks.txt")
 pins_path = arguments.pins or os.path.join(build_dir, "reports", "pins.txt")
 block_names = os.environ.get("BLOCKS", "").split()
-block_clocks_path = arguments.block_clocks
-if block_names and not block_clocks_path:
-    block_clocks_path = os.path.join(os.path.dirname(os.environ["BLOCK_VIEWS"].rstrip("/")), "reports", "6_final_clocks.txt")
+block_views = arguments.block_views or os.environ.get("BLOCK_VIEWS", "")
 
 limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb"))
 failures = []
@@ -285,39 +283,62 @@ if report is not None:
         print("note: worst clock pin slew {:.1f} ps at {}".format(*report["slew"]["worst"]))
 
 # Blocks
-# A bank's registers arrive at its clock pin's arrival plus the bank's own insertion, taken
-# from the bank's report on the database that its views come from.
+# A bank's registers arrive at its clock pin's arrival plus the bank's own insertion, which
+# its timing view gives as the earliest and latest register arrival behind the pin
+# (min_clock_tree_path and max_clock_tree_path); we take their mid point as the mean. The
+# bank's own clock report would count the BUFx4 that its SDC puts on clk (23 ps at SS), a
+# driver that at the top is the buffer beside the pin, already in the pin's arrival.
+def read_insertion(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        check(False, f"block view {path} readable ({error.strerror})")
+        return None
+    ends = {}
+    for side in ("min", "max"):
+        found = re.search(rf"timing_type : {side}_clock_tree_path;\s*cell_rise\(scalar\) \{{\s*values\(\"([0-9.]+)\"\)", text)
+        if not found:
+            check(False, f"{side}_clock_tree_path in {path}")
+            return None
+        ends[side] = float(found.group(1))
+    ends["mean"] = (ends["min"] + ends["max"]) / 2
+    return ends
+
+
 banks = sorted((inst.getName() for inst in macros if inst.getMaster().getName() in block_names))
 if banks and report is not None:
-    block_report = read_clocks(block_clocks_path, "block clock report")
-    if block_report is not None:
-        for corner in corners:
-            bank_clocks = {clock for (pin, clock, at) in report["macro"] if at == corner and pin.split("/")[0] in banks}
-            unclocked = [bank for bank in banks if not any((f"{bank}/clk", clock, corner) in report["macro"] for clock in periods)]
-            check(bank_clocks and not unclocked, f"{corner}: every bank's clock pin arrival listed {unclocked}")
-            for clock in sorted(bank_clocks):
-                own = report["registers"].get((clock, corner))
-                inside = block_report["registers"].get((clock, corner))
-                if own is None or inside is None:
-                    check(False, f"{clock} {corner}: {'bank' if inside is None else 'top'} registers listed")
+    for corner in corners:
+        masters = {inst.getMaster().getName() for inst in macros if inst.getName() in banks}
+        views = {master: read_insertion(os.path.join(block_views, f"{master}_{corner.upper()}.lib")) for master in masters}
+        if None in views.values():
+            continue
+        master_of = {inst.getName(): inst.getMaster().getName() for inst in macros if inst.getName() in banks}
+        bank_clocks = {clock for (pin, clock, at) in report["macro"] if at == corner and pin.split("/")[0] in banks}
+        unclocked = [bank for bank in banks if not any((f"{bank}/clk", clock, corner) in report["macro"] for clock in periods)]
+        check(bank_clocks and not unclocked, f"{corner}: every bank's clock pin arrival listed {unclocked}")
+        for clock in sorted(bank_clocks):
+            own = report["registers"].get((clock, corner))
+            if own is None:
+                check(False, f"{clock} {corner}: top registers listed")
+                continue
+            low, high = own["min"], own["max"]
+            for bank in banks:
+                inside = views[master_of[bank]]
+                facing = report["boundary"].get((clock, corner, bank))
+                arrival = report["macro"].get((f"{bank}/clk", clock, corner))
+                if facing is None or arrival is None:
+                    missing = "boundary registers" if facing is None else "clock pin arrival"
+                    check(False, f"{bank} {clock} {corner}: {missing} listed in {clocks_path}")
                     continue
-                low, high = own["min"], own["max"]
-                for bank in banks:
-                    facing = report["boundary"].get((clock, corner, bank))
-                    arrival = report["macro"].get((f"{bank}/clk", clock, corner))
-                    if facing is None or arrival is None:
-                        missing = "boundary registers" if facing is None else "clock pin arrival"
-                        check(False, f"{bank} {clock} {corner}: {missing} listed in {clocks_path}")
-                        continue
-                    offset = facing["mean"] - (arrival + inside["mean"])
-                    check(abs(offset) <= max_boundary_offset,
-                          f"{bank} {clock} {corner} boundary registers {facing['mean']:.1f} ps against the bank's "
-                          f"{arrival:.1f} + {inside['mean']:.1f} ps, {offset:+.1f} ps, at most {max_boundary_offset:.0f} apart")
-                    low = min(low, arrival + inside["min"])
-                    high = max(high, arrival + inside["max"])
-                check(high - low <= max_skew_share * periods[clock] and high <= max_insertion,
-                      f"{clock} {corner} with the banks' registers: insertion max {high:.1f} ps, skew {high - low:.1f} ps, "
-                      f"at most {max_insertion:.0f} and {max_skew_share * periods[clock]:.0f}")
+                offset = facing["mean"] - (arrival + inside["mean"])
+                check(abs(offset) <= max_boundary_offset,
+                      f"{bank} {clock} {corner} boundary registers {facing['mean']:.1f} ps against the bank's "
+                      f"{arrival:.1f} + {inside['mean']:.1f} ps, {offset:+.1f} ps, at most {max_boundary_offset:.0f} apart")
+                low = min(low, arrival + inside["min"])
+                high = max(high, arrival + inside["max"])
+            check(high - low <= max_skew_share * periods[clock] and high <= max_insertion,
+                  f"{clock} {corner} with the banks' registers: insertion max {high:.1f} ps, skew {high - low:.1f} ps, "
+                  f"at most {max_insertion:.0f} and {max_skew_share * periods[clock]:.0f}")
 
 print(f"check_final: {len(failures)} failures")
 sys.exit(1 if failures else 0)
