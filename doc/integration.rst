@@ -1,0 +1,262 @@
+Rieti-FCU integration notes
+===========================
+
+Each shader core of the GPU gets one ``fcu``, a hard block of 369.792 x 231.120 um that abuts
+the shader core and the tile writer on its south edge. AHB-Lite, clocks and resets enter on the
+west edge. Inside it, four copies of the hardened ``fcu_bank`` partition (``u_bank0`` to
+``u_bank3``) stand in the corners, the west ones placed R0 and the east ones MY, around the
+top's own logic in a T-shaped region. The chip team sees ``fcu`` through the views listed under Hand-off views. The function,
+the port protocols and the registers are given in *Rieti-FCU specification* and *Rieti-FCU
+interface*. This note covers what the chip floorplan, clock tree, grid and test need.
+
+Both revisions have the same outline, pins, grid and clock tree. The base revision runs the
+core clock at 960 MHz, and the ECO revision at 1.0 GHz after timing ECO rounds on the routed
+base databases.
+
+
+Pins
+----
+
+Every signal pin sits on one of three edges. The pin listing in the hand-off (``fcu_pins.txt``)
+gives each pin's layer and centre, and the tables below give the order.
+
+=====================  ======  =====  ===================================================
+Interface              Edge    Layer  Place
+=====================  ======  =====  ===================================================
+Fragment, writeback    south   M5     middle 60% of the edge, x = 74.4 to 295.4 um
+AHB-Lite, clocks,      west    M4     where the channel between banks 0 and 2 meets the
+resets                                edge, y = 116.7 to 127.4 um
+Scan                   north   M5     above the column, x = 133.1 to 236.7 um
+=====================  ======  =====  ===================================================
+
+South edge
+~~~~~~~~~~
+
+The two wide ports share four lanes of 55.5 um. Lane ``i``, counted from the west, carries
+fragment pixel ``i`` and writeback pixel ``3 - i``, which is the pixel order of the shader core
+and the tile writer where they abut. The handshakes, quad indexes and the other control bits sit
+in the middle of the edge. Within each group the pins run west to east in the order given, bit 0
+first.
+
+==========  ==================  ==========================================================
+Lane        x (um)              Pins, west to east
+==========  ==================  ==========================================================
+0           74.4 to 129.0       ``frag_color[31:0]``, ``frag_coverage[3:0]``,
+                                ``wb_color[127:96]``
+1           129.8 to 182.2      ``frag_color[63:32]``, ``frag_coverage[7:4]``,
+                                ``wb_color[95:64]``
+middle      182.7 to 187.1      ``frag_valid``, ``frag_ready``, ``frag_quad[7:0]``,
+                                ``frag_additive``, ``frag_tile_end``, ``wb_valid``,
+                                ``wb_ready``, ``wb_quad[7:0]``, ``wb_last``
+2           187.6 to 240.0      ``frag_color[95:64]``, ``frag_coverage[11:8]``,
+                                ``wb_color[63:32]``
+3           240.8 to 295.4      ``frag_color[127:96]``, ``frag_coverage[15:12]``,
+                                ``wb_color[31:0]``
+==========  ==================  ==========================================================
+
+West and north edges
+~~~~~~~~~~~~~~~~~~~~
+
+On the west edge the pins run south to north: ``ahb_readyout``, ``ahb_resp``,
+``ahb_rdata[31:0]``, ``hresetn``, ``hclk``, ``clk``, ``rst_n``, ``ahb_sel``, ``ahb_addr[7:0]``,
+``ahb_trans[1:0]``, ``ahb_write``, ``ahb_size[2:0]``, ``ahb_wdata[31:0]`` and ``ahb_ready``,
+buses from bit 0. The clocks are near the middle of the group, about 121 um up the edge. On the
+north edge ``scan_en`` comes first from the west, followed by the pairs ``scan_in[k]``,
+``scan_out[k]`` for k = 0 to 19.
+
+The top routes on M1 to M7, supply included, and M7 carries little more than the supply straps.
+Nothing of the block lies above M7.
+
+
+Clocks, modes and constraints
+-----------------------------
+
+=========  ===============================  ======================  ==========================
+Clock      ``func``                         ``shift``               Domain
+=========  ===============================  ======================  ==========================
+``clk``    960 MHz (1041.666 ps) base,      100 MHz                 fragment and writeback
+           1.0 GHz (1000 ps) ECO                                    ports, banks, counters
+``hclk``   400 MHz (2.5 ns), asynchronous   100 MHz                 AHB-Lite slave and its
+           to ``clk``                                               registers
+=========  ===============================  ======================  ==========================
+
+Setup uncertainty is 3% of the period and hold uncertainty 8 ps. Timing is signed off at SS
+(0.63 V, 100 C) and FF with 5% OCV. In ``shift`` the chip holds ``scan_en`` at 1, and in ``func``
+at 0. The two clocks meet only in synchronizers and held-data handshakes, which the SDC bounds to
+one core period.
+
+=========  =========================================  ===========================
+Revision   Constraints in the repository              Databases
+=========  =========================================  ===========================
+base       ``constraints/fcu.func.sdc``,              ``build/fcu``,
+           ``constraints/fcu.shift.sdc``              ``build/fcu_bank``
+ECO        ``eco/constraints/fcu.func.sdc``,          ``build/eco/fcu``,
+           ``eco/constraints/fcu.shift.sdc``          ``build/eco/fcu_bank``
+=========  =========================================  ===========================
+
+The bank has an SDC of its own per mode in the same folders. The committed SDCs take their port
+delays from the layout's mean clock arrival, through a procedure of the sign-off installation, so
+the hand-off carries each mode's SDC as the timer resolved it on that revision's layout, with SS
+and FF loaded together. Every port delay there names as its reference pin the register nearest
+the mean arrival at both corners.
+
+
+Port budgets
+------------
+
+A budget is the part of the period that belongs to the neighbour: its clock to output and wire
+for an input, or its wire and setup for an output. It counts from the mean clock arrival at the
+block's port registers, so the chip's tree must deliver ``clk`` and ``hclk`` to the neighbours'
+flops at the same time as to those registers. The timing views include the block's own insertion
+delay in their arcs (373 ps at SS on ``clk``, R10). The minimum delay is 0 on every port, and in
+``shift`` every port has half of the 10 ns scan period on each side.
+
+=================================  ===============  ===============  ==========
+Ports                              base (960 MHz)   ECO (1.0 GHz)    Clock
+=================================  ===============  ===============  ==========
+``frag_*`` inputs, ``frag_ready``  417 ps (40%)     400 ps (40%)     ``clk``
+``wb_*`` outputs, ``wb_ready``     521 ps (50%)     500 ps (50%)     ``clk``
+``ahb_*`` both ways, ``hresetn``   1.25 ns          1.25 ns          ``hclk``
+``scan_in``, ``scan_out``          50% of its       50% of its       its chain's
+                                   chain's period   chain's period   clock
+=================================  ===============  ===============  ==========
+
+``rst_n`` is asynchronous and reaches only the first flop of the core reset synchronizer. Its
+wire is bounded to one core period and it has no hold check.
+
+The port registers lie up to 34.7 ps from their mean at SS, against the specification's 30 ps
+(R10). Sign-off and flat timing include this spread, but a chip-level budget that assumes
+30 ps must allow the extra 4.7 ps.
+
+
+Resets
+------
+
+Each domain can be reset alone while the other runs. The cycle-by-cycle behaviour is given in
+*Rieti-FCU interface*, section Resets. What the neighbours see:
+
+=================  ==========================================  ==========================================
+Reset              Shader core and tile writer (``clk``)       Fabric (``hclk``)
+=================  ==========================================  ==========================================
+``rst_n`` low,     ``frag_ready`` and ``wb_valid`` fall just   Every access completes with OKAY. A
+at least 16        after the second edge at which the          counter read returns 0 without waiting,
+``clk`` cycles     synchronizer sees the low. Every quad       a counter write is dropped, and a
+                   taken up to then and every tile not yet     settings write is kept and sent to the
+                   written back are lost. ``wb_valid`` can     core after the reset.
+                   fall in the middle of a tile, without a
+                   transfer.
+``rst_n`` rises    ``frag_ready`` rises within 256 ``clk``     Counters read 0. ``CLEAR_COLOR`` and
+                   cycles, once the banks have cleared their   ``MODE`` keep their values.
+                   slot state and the settings have been
+                   sent again.
+``hresetn`` low,   No effect. Quads are taken, tiles are       ``ahb_readyout`` is 1 and no transfer is
+at least 16        written back and counters count.            taken.
+``hclk`` cycles
+``hresetn`` rises  Later tiles use the reset values of         An address phase in the first ``hclk``
+                   ``CLEAR_COLOR`` and ``MODE``, under the     cycle after the release is served.
+                   settings latency rule.
+=================  ==========================================  ==========================================
+
+The tile writer must therefore be ready for a tile that ends early. After a core reset no beat
+of the interrupted tile arrives, and the next beat starts a new tile at ``wb_quad`` 0. ``hresetn``
+is a synchronous input and must meet its 1.25 ns budget like the AHB-Lite inputs.
+
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M7. M7 straps run north to
+south across the whole die, including the banks, as VDD and VSS pairs every 4.32 um (0.544 um
+wide, 0.256 um apart). Under them the top has M5 and M6 straps over its own region and the
+channels, and each bank has its own M5 and M6 grid whose M6 straps are the bank's supply pins
+and meet the top's M7 straps.
+
+The static IR-drop limit of 2.5% is split equally between the levels: 1.25% inside a bank from
+its M6 pins, and 1.25% in the top's grid from its M7 pins to every cell, macro and bank pin. The
+sign-off configuration names no supply points, so the analysis feeds each net along the whole
+length of every M7 strap. The chip grid above must therefore join every strap, often enough
+that its own drop to the M7 straps fits the chip's share.
+
+=======================  ================================  ======
+Figure                   Value                             Run
+=======================  ================================  ======
+Bank static drop         0.68% (estimate)                  R09
+Top static drop          0.88% (estimate)                  R10
+Workload power, TT       42.1 mW a bank, 211.6 mW the      R09,
+                         block with its banks (estimate)   R10
+=======================  ================================  ======
+
+
+Scan
+----
+
+In ``shift`` both clocks run at 100 MHz and every chain shifts on one clock, so none needs a
+lockup latch. The top has 20 chains. Each of chains 0 to 15 enters a bank chain straight from
+its ``scan_in`` pin and passes one top flop after the bank, so bank ``k`` holds most of chains
+``4k`` to ``4k + 3``. The chain listing of each level is in the hand-off
+(``fcu_scan_chains.txt``, ``fcu_bank_scan_chains.txt``).
+
+==============  ========  ========================================  ===========
+Chains          Clock     Flops (R10 build)                         Ports
+==============  ========  ========================================  ===========
+0 to 15         ``clk``   913 or 914, of which 912 or 913 in a      north edge
+                          bank and 1 in the top
+16 to 18        ``clk``   802 or 803, all in the top                north edge
+19              ``hclk``  163, the fabric domain                    north edge
+bank 0 to 3     ``clk``   912 or 913 (R04)                          bank pins
+==============  ========  ========================================  ===========
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels, bank first, from the base revision's final
+databases into ``build/handoff/base/``, and ``make REVISION=eco handoff`` writes those of the
+ECO revision into ``build/handoff/eco/``. A missing or stale database of either build is
+brought up to date by the flow's own rules first. ``HANDOFF_DATABASES`` and
+``HANDOFF_CONSTRAINTS`` name other folders of databases and SDCs, which are then taken as they
+are. None of these files is committed.
+
+============================================  =====================================================
+File (``fcu``, and the bank's alike)          Contents
+============================================  =====================================================
+``fcu.gds``                                   the final layout with the banks' layouts merged in.
+                                              The SRAM masters have abstracts only, so their cells
+                                              are empty.
+``fcu.lef``                                   abstract with pins and blockages
+``fcu_SS.lib``, ``fcu_TT.lib``,               timing models, each written in an OpenROAD session
+``fcu_FF.lib``                                with that corner alone and without the SDC's port
+                                              driver
+``fcu.v``                                     netlist without fill and tap cells
+``fcu_SS.spef``, ``fcu_TT.spef``,             parasitics from one extraction with the kit's rules,
+``fcu_FF.spef``                               which have one corner, so the three are equal
+``fcu.func.sdc``, ``fcu.shift.sdc``           mode constraints resolved on the layout
+``fcu_pins.txt``, ``fcu_scan_chains.txt``     pin order and scan chains, as the flow listed them
+``manifest.txt``                              every file with its sha256, the source databases and
+                                              the commit of the scripts
+============================================  =====================================================
+
+For flat timing, read ``fcu.v`` and ``fcu_bank.v``, then ``fcu_SS.spef`` and, once for each
+bank instance with its path (``u_bank0`` to ``u_bank3``), ``fcu_bank_SS.spef``.
+
+
+Estimates and open items
+------------------------
+
+Every SRAM master has a typical-only Liberty view, which the SDC derates by 10% at both corners.
+Every timing figure that includes an SRAM path is therefore an estimate, and so are the timing
+views. The power and the static drop under Power count each SRAM at the specification's assumed
+power (1.5 to 4 mW), so they are estimates too.
+
+==============================================  ==============================  ======
+Figure (base revision, 960 MHz)                 Value                           Run
+==============================================  ==============================  ======
+Bank setup at SS, hold at FF (sign-off)         +145.0 ps, +9.9 ps (estimate)   R09
+Top setup at SS, hold at FF (sign-off)          +42.1 ps, +2.7 ps (estimate)    R10
+Flat timing, setup at SS, hold at FF            +30.8 ps, +2.7 ps (estimate)    R10
+==============================================  ==============================  ======
+
+At R10 the base revision is not signed off. The top's sign-off is OPEN on its gate-level
+simulation, and two clock checks of our own fail (the port-register spread above, and the top's
+registers that face each bank, which are clocked 36 to 51 ps ahead of the bank's own registers at
+SS against our bound of 30 ps). The ECO revision has no recorded run yet.
