@@ -207,6 +207,11 @@ flat-timing-negative:
 -include eco/eco.mk
 -include flow/handoff.mk
 
+# The top bench with the blender at two samples a cycle, the narrowest the specification accepts
+.PHONY: bench-blend2
+bench-blend2:
+	THREADS=$(THREADS) bash tests/blend2/run.sh
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------

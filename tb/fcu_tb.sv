@@ -950,12 +950,16 @@ module fcu_tb;
   endtask
 
   // Drains with an empty bank, and a drain rate check (DR-1, DR-3)
+  // The blender takes BLEND_SAMPLES samples a cycle, so a slot of four samples drains in
+  // 4 / BLEND_SAMPLES cycles. Builds at another width name it with +blend_samples.
+  int blend_samples = 4;
+
   task automatic check_drain_time(input int slots, input string what);
     longint cycles;
     wait_idle();
     cycles = first_beat_cycle - last_tile_end_cycle;
     note($sformatf("%s: first beat %0d cycles after tile end, %0d slots per bank", what, cycles, slots));
-    if (cycles > slots + 128)
+    if (cycles > slots * 4 / blend_samples + 128)
       fail($sformatf("%s: drain took %0d cycles for %0d slots per bank", what, cycles, slots));
   endtask
 
@@ -1474,6 +1478,7 @@ module fcu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("blend_samples=%d", blend_samples));
     void'($urandom(seed));
     last_tile_settings = SETTINGS_DEFAULT;
     tiles_opened = 0;
