@@ -675,7 +675,10 @@ the sizing parameter exactly as the drain rate does. 470 allows 6,144 / 0.470 = 
 about 130 cycles per tile for latencies. 355 allows 17,307 cycles, about 165 per tile. The
 testbench prints ``FIGURE quads_per_kcycle N``, the quads accepted per 1,000 cycles from the
 first offered quad to the last writeback beat, with ``wb_ready`` held at 1. The same run gives
-the activity for power. Each tile of this workload adds 2,048 to ``EVICTIONS`` and nothing to the
+the activity for power. ``make bench-blend2`` builds the bench with the banks at
+``BLEND_SAMPLES`` = 2 and runs all twelve runs of the top's sign-off bench. They pass, a full
+drain of 1,024 slots takes 2,057 cycles (0.498 slots per cycle), and the workload gives 367
+(R13). Each tile of this workload adds 2,048 to ``EVICTIONS`` and nothing to the
 other two counters.
 
 

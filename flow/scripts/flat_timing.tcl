@@ -173,6 +173,58 @@ proc partition {pin} {
   return top
 }
 
+# Clock arrival at the bank boundaries
+# Flat, the banks' registers and the top's registers that face them are timed on one tree.
+# We list the mean arrival of both sides for each bank, which the top's own check can only
+# estimate from the banks' views.
+if {$mode eq "func"} {
+  lassign [::clock_arrival::measure clk] name register_pins means
+  set lines {}
+  foreach bank $bank_instances {
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins $bank/*] {
+      if {[string match scan_* [get_property $pin lib_pin_name]] || [get_full_name $pin] eq "$bank/clk"} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+    set facing {}
+    foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
+      if {![$pin is_top_level_port] && [partition $pin] eq "top"} {
+        dict set facing [get_full_name [$pin instance]] 1
+      }
+    }
+    set inside {}
+    set outside {}
+    dict for {pin corners} $register_pins {
+      set arrival [expr {1e12 * [lindex [dict values $corners] 0]}]
+      if {[partition $pin] eq $bank} {
+        lappend inside $arrival
+      } elseif {[dict exists $facing [get_full_name [$pin instance]]]} {
+        lappend outside $arrival
+      }
+    }
+    if {![llength $inside] || ![llength $outside]} {
+      error "flat_timing: no registers on one side of $bank's boundary"
+    }
+    set inside_mean [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+    set outside_mean [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
+    lappend lines [format "%-8s bank registers %5d mean %6.1f ps  facing registers %4d mean %6.1f ps  bank %+.1f ps" \
+      $bank [llength $inside] $inside_mean [llength $outside] $outside_mean [expr {$inside_mean - $outside_mean}]]
+  }
+  set output [open $report a]
+  puts $output "Clock arrival at the bank boundaries, $corner"
+  puts $output [join $lines "\n"]
+  puts $output ""
+  close $output
+  puts [join $lines "\n"]
+}
+
 # Worst paths
 # A path crosses a boundary when its data pins, from the launch point on, lie in more than
 # one partition. The clock tree always comes from the top, so its pins are left out. A
