@@ -216,8 +216,9 @@ bench-blend2:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole rebuild of both levels, their sign-off runs and every own check. Each step
-# runs whatever failed before it, and the target fails at the end if any step failed.
+# The whole rebuild of both levels, their sign-off runs and every own check, then the ECO
+# revision's rounds, sign-off runs and checks. Each step runs whatever failed before it, and
+# the target fails at the end if any step failed.
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status.txt
 step = ( $(2) ) && echo "pass  $(1)" >> $(SIGNOFF_STATUS) || echo "FAIL  $(1)" >> $(SIGNOFF_STATUS)
 
@@ -237,5 +238,6 @@ signoff:
 	$(call step,scan shift simulation,$(MAKE) scan-sim)
 	$(call step,flat timing,$(MAKE) flat-timing)
 	$(call step,flat timing negative cases,$(MAKE) flat-timing-negative)
+	$(call step,ECO revision at 1.0 GHz,$(MAKE) eco-signoff)
 	cat $(SIGNOFF_STATUS)
 	! grep -q FAIL $(SIGNOFF_STATUS)
