@@ -79,8 +79,8 @@ global_connect
 # Nets to route again
 # Every net that touches an added or resized cell loses its wires, so the router
 # connects the new pins afresh.
-set rerouted {}
-foreach inst $changed {
+proc unroute {inst rerouted_name} {
+  upvar 1 $rerouted_name rerouted
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $rerouted [$net getName]]} {
@@ -92,6 +92,11 @@ foreach inst $changed {
     }
   }
 }
+
+set rerouted {}
+foreach inst $changed {
+  unroute $inst rerouted
+}
 puts "eco: [dict size $rerouted] nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
@@ -99,7 +104,28 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 # Detailed route of the changes
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer -clock M4-$max_layer
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) next to the new cells.
+# We take the wires off every net of the named instance as well and route again.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $reports/5_3_eco_route_$attempt.log
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1]} message]} {
+    break
+  }
+  set log_in [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log_in]]
+  close $log_in
+  if {$attempt == 3 || ![llength $pins]} {
+    error "eco: detailed_route failed: $message"
+  }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    set inst [$block findInst [string map {\\ ""} [regsub {/[^/]*$} $pin {}]]]
+    puts "eco: $pin has no access point, so the nets of [$inst getName] are routed again"
+    unroute $inst rerouted
+  }
+  global_route -end_incremental
+}
 check_antennas -report_file $reports/5_3_eco_antenna.txt
 
 set markers 0
