@@ -14,15 +14,15 @@ fcu,synth_cells,10695
 fcu,timed_endpoints,12440
 fcu,wire_length_um,180979
 fcu_bank,bench_quads_per_kcycle,486
-fcu_bank,cell_area_um2,3594.99
+fcu_bank,cell_area_um2,3511.91
 fcu_bank,core_area_um2,12177.2
 fcu_bank,die_area_um2,13157
 fcu_bank,excepted_endpoints,0
 fcu_bank,exceptions,2
-fcu_bank,hold_slack_ns,0.009904
+fcu_bank,hold_slack_ns,0.007999
 fcu_bank,period_ns,1.04167
-fcu_bank,power_mw,42.1352
-fcu_bank,setup_slack_ns,0.145033
+fcu_bank,power_mw,42.0833
+fcu_bank,setup_slack_ns,0.151059
 fcu_bank,synth_cells,21199
 fcu_bank,timed_endpoints,15660
-fcu_bank,wire_length_um,152507
+fcu_bank,wire_length_um,151817
