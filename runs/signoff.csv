@@ -26,3 +26,16 @@ fcu_bank,setup_slack_ns,0.151059
 fcu_bank,synth_cells,21199
 fcu_bank,timed_endpoints,15660
 fcu_bank,wire_length_um,151817
+fcu_bank_eco,bench_quads_per_kcycle,486
+fcu_bank_eco,cell_area_um2,3511.91
+fcu_bank_eco,core_area_um2,12177.2
+fcu_bank_eco,die_area_um2,13157
+fcu_bank_eco,excepted_endpoints,0
+fcu_bank_eco,exceptions,2
+fcu_bank_eco,hold_slack_ns,0.007999
+fcu_bank_eco,period_ns,1
+fcu_bank_eco,power_mw,43.2943
+fcu_bank_eco,setup_slack_ns,0.109393
+fcu_bank_eco,synth_cells,21199
+fcu_bank_eco,timed_endpoints,15660
+fcu_bank_eco,wire_length_um,151817
