@@ -69,7 +69,16 @@ if {![llength $changed]} {
   exit
 }
 
+# New and resized cells keep a site clear on each side. On the top the router found no
+# access point on the SI pin of a routed scan flop (DRT-1231) once the repair had placed new
+# cells around it.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -120,7 +129,14 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -start_incremental
   foreach {line pin} $pins {
-    set inst [$block findInst [string map {\\ ""} [regsub {/[^/]*$} $pin {}]]]
+    set name [regsub {/[^/]*$} $pin {}]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: $pin has no access point, and no instance $name holds it"
+    }
     puts "eco: $pin has no access point, so the nets of [$inst getName] are routed again"
     unroute $inst rerouted
   }
