@@ -114,42 +114,42 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer -clock M4-$max_layer
 
-# The router can stop on a pin without an access point (DRT-1231) next to the new cells.
-# We take the wires off every net of the named instance as well and route again.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $reports/5_3_eco_route_$attempt.log
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1]} message]} {
-    break
+# Route of the changes, and a whole route from the guides where that fails
+# The router works only on the pins of the nets it was given. On the top it stopped on the
+# scan input of an untouched flop without an access point (DRT-1231), and after those nets
+# were routed again it stayed at 17 spacing violations on clock trunk nets that its repair
+# had ripped up. If the first route stops or leaves violations after 20 iterations, every
+# wire is taken off and the level is routed again from its guides.
+set drc_report $reports/5_3_eco_drc.rpt
+proc route_markers {drc_report} {
+  if {![file exists $drc_report]} {
+    return 0
   }
-  set log_in [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log_in]]
-  close $log_in
-  if {$attempt == 3 || ![llength $pins]} {
-    error "eco: detailed_route failed: $message"
-  }
-  global_route -start_incremental
-  foreach {line pin} $pins {
-    set name [regsub {/[^/]*$} $pin {}]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $name]]
+  set drc_in [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type} [read $drc_in]]
+  close $drc_in
+  return $markers
+}
+
+file delete $drc_report
+set message ""
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message] || [route_markers $drc_report]} {
+  puts "eco: the route of the changes ended with [route_markers $drc_report] violations ($message)"
+  set whole 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
-    if {$inst eq "NULL"} {
-      error "eco: $pin has no access point, and no instance $name holds it"
-    }
-    puts "eco: $pin has no access point, so the nets of [$inst getName] are routed again"
-    unroute $inst rerouted
+    odb::dbWire_destroy [$net getWire]
+    incr whole
   }
-  global_route -end_incremental
+  puts "eco: $whole nets routed again from their guides"
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file $reports/5_3_eco_antenna.txt
 
-set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-  set drc_in [open $reports/5_3_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $drc_in]]
-  close $drc_in
-}
+set markers [route_markers $drc_report]
 set drc_out [open $reports/5_3_eco_drc_count.txt w]
 puts $drc_out "eco cells [llength $changed] nets [dict size $rerouted] router violations $markers"
 close $drc_out
