@@ -703,9 +703,9 @@ RTL freeze. From here on an RTL change needs a reason from a report, a review fi
 failing test, and is recorded in ``runs/`` with that reason. The 1.0 GHz revision changes the
 frozen design's database by ECO scripts and leaves its RTL and scripts as they are.
 
-One such change is already known. The bank's assertions start once their reset has been seen
-low, and a gate-level run of the top from a random state can show the bank a low reset for one
-cycle before the real reset reaches it, so the drain's credit check fires at the fourth clock
-edge (R10). The checks should start only after the reset has been low for several cycles in a
-row. The change touches simulation code only, but it changes the RTL files, so it waits for a
-full rebuild of both levels.
+One such change was made, at commit ``cdef1bc``. The simulation checks started once their reset
+had been seen low, and a gate-level run of the top from a random state can show the bank a low
+reset for a cycle before the real reset reaches it, so the drain's credit check fired at the
+fourth clock edge (R10). Every check block now starts only after its reset has been low for
+eight cycles in a row. The code lies under ``ifndef SYNTHESIS``, and the synthesized netlists of
+both levels are the same, byte for byte, as before it (R13).

@@ -79,6 +79,8 @@ been seen to fail on a bad copy of a real input (`make check-negative`, `make fl
 | Flat timing, SS and FF, `func` and `shift` | `tests/flat/run.sh` (`make flat-timing`) | both finished levels |
 | Scan shift through every chain | `tests/scan/run.sh` (`make scan-sim`) | both finished levels |
 | Four-state reset simulation | `tests/xcheck/run.sh` (`make test-xcheck`) | RTL, in CI |
+| ECO change count against the 3% budget, power grid unchanged | `eco/count_changes.py`, `eco/check_grid.py` (`make LEVEL=... eco-check`, negative cases `make eco-negative`) | each ECO level |
+| Bench with the blender at two samples a cycle | `tests/blend2/run.sh` (`make bench-blend2`) | RTL |
 
 ## Layout of the repository
 
@@ -86,14 +88,15 @@ been seen to fail on a bad copy of a real input (`make check-negative`, `make fl
 |---|---|
 | `rtl/` | SystemVerilog RTL: `bank/` (fcu_bank), `top/` (fcu datapath), `control/` (AHB-Lite slave, crossings, counters), `common/` (SRAM, clock gate and synchronizer wrappers) |
 | `macros/` | our own behavioural models of the four SRAM masters |
-| `tb/` | the self-checking top-level testbench and its transaction-level reference model |
+| `tb/` | the self-checking top-level testbench, the bank bench at the partition's ports, and their transaction-level reference model |
 | `model/` | the bit-exact Python reference model and the vector generator |
 | `tests/` | model tests, generated test vectors (`tests/cases/`), the four-state reset simulation, scan shift simulation, flat timing and the negative cases of the own checks |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD and Yosys stages (`scripts/`) and each level's settings, floorplan, pins and grid (`fcu_bank/`, `fcu/`) |
 | `signoff/` | sign-off configuration per level, the locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
-| `doc/` | specification, interface description, design review |
+| `doc/` | specification, interface description, integration notes, design review |
+| `eco/` | the ECO revision at 1.0 GHz: its constraints, the round script, the change count and grid comparison, its make targets |
 | `runs/` | the table of runs and the records of runs that decided something |
 
 ## Tools
@@ -107,12 +110,16 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/p
 | Command | What it does |
 |---|---|
 | `make test` | the test command that CI runs: model tests, four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through scan stitching with the floorplan checks and their negative cases, and `signoff run --early` at both levels |
-| `make signoff` | the whole rebuild of both levels to GDS, both sign-off runs and every own check with its negative cases; fails at the end if any step failed (`build/signoff/status.txt`) |
+| `make signoff` | the whole rebuild of both levels to GDS, both sign-off runs and every own check with its negative cases, then the ECO revision's rounds, sign-off runs and checks; fails at the end if any step failed (`build/signoff/status.txt`) |
 | `make LEVEL=fcu_bank gds views` | the bank to GDS and its abstract and timing views, one corner a session |
 | `make LEVEL=fcu gds` | the top to GDS on the bank's views |
 | `make LEVEL=... check-final` | the own checks of a finished level |
 | `make flat-timing` | flat timing of the top with its four banks |
 | `make scan-sim` | the scan shift simulation of every chain at both levels |
+| `make eco-top` | the ECO revision at 1.0 GHz: the bank's rounds, its views, then the top's rounds on them |
+| `make eco-signoff` | the ECO revision's sign-off at both levels, its own checks and flat timing at 1.0 GHz |
+| `make handoff` (`REVISION=eco` for the ECO revision) | the hand-off views of both levels and a manifest in `build/handoff/` |
+| `make bench-blend2` | the top bench with the banks at `BLEND_SAMPLES` = 2 |
 
 The flow's stages are synthesis, floorplan, global placement, scan stitching, placement, clock
 tree, global route, detailed route, a repair on the routed and extracted level that routes its
