@@ -119,6 +119,36 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0
      - 2,128 (14,339 cells)
      - R10
+   * - bank rebuilt with the hold and tree changes, sign-off
+     - fcu_bank
+     - GDS, full sign-off (PASS)
+     - 0 (worst +151.1)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 3,512 (24,289 cells, 1,105 hold buffers)
+     - R13
+   * - routed base timed at 1.0 GHz
+     - fcu_bank, fcu, flat
+     - look-ahead timing
+     - 0 (worst +103.4, +25.1, +18.4)
+     - 0
+     - +9.9, +2.7, +9.0 at FF
+     - 
+     - 
+     - 
+     - R12
+   * - ECO round 1 at 1.0 GHz, no edit
+     - fcu_bank
+     - GDS, full sign-off (PASS)
+     - 0 (worst +109.4)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 3,512 (24,289 cells)
+     - R15
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation
@@ -139,3 +169,13 @@ the standard-cell area without macros. The records beside this table give the ca
      - 
      - 
      - R06
+   * - bank bench at the partition's ports
+     - fcu_bank
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - R11

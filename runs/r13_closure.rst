@@ -170,3 +170,25 @@ spacing to the rails on M1 and M2 and two shorts, on clock trunk nets with their
 repair had ripped up as well. Stage 5_3 now allows its own route 20 iterations and, if that
 stops or leaves a violation, takes every wire off and routes the level again from its guides.
 The bank's stage 5_3 routes clean on the first try and is not affected.
+
+Flat timing and the boundary
+----------------------------
+
+Flat timing on the first top of this pass (commit ff9d4cb, with the rebuilt delay chain), now
+with the mean arrival of both sides of every bank boundary (``tests/flat/run.sh``, SS and FF in
+``func``)::
+
+   corner mode      setup setup TNS     hold  hold TNS bank hold  crossing   slew
+   SS     func       39.2       0.0     16.5       0.0      27.5       0/4      0
+   FF     func      202.6       0.0      9.0       0.0      11.7       0/3      0
+   u_bank0  bank registers  3657 mean  389.6 ps  facing registers  219 mean  371.0 ps  bank +18.7 ps
+   u_bank1  bank registers  3657 mean  389.6 ps  facing registers  219 mean  387.7 ps  bank +1.9 ps
+   u_bank0  bank registers  3657 mean  246.2 ps  facing registers  219 mean  225.1 ps  bank +21.2 ps (FF)
+
+Flat, the banks' registers come 1.9 to 18.7 ps after the registers that face them at SS and 9.4
+to 21.2 ps after at FF. The view-based check read -9.2 to +7.8 ps and -20.1 to -8.0 ps on the
+same build, so at SS it is about 10 ps kinder than the truth: the view's mid point (190.9 ps)
+lies under the bank's mean insertion (195.2 ps) and the pin's slew adds a few ps. Both lie well
+inside 30 ps. With the bank's own clock report, as R10's check read it, the same build would
+have shown -37 to -20 ps at SS. The tree of R10 had the same five-stage chain, so most of R10's
+miss was the check's and not the tree's.

@@ -1,0 +1,49 @@
+R15 ECO rounds at 1.0 GHz
+==========================
+
+The ECO revision starts from the routed base databases and the constraints in
+``eco/constraints`` (1000 ps, setup uncertainty 31.25 ps, hold 8 ps, fragment input 400 ps,
+writeback output 500 ps, AHB 1.25 ns). A round is ``eco/round.tcl``: it holds the clock tree,
+repairs slew, setup with a 10 ps margin and hold with a 5 ps margin using only sizing, Vt swap
+and buffering, legalizes the changed cells with the others locked, routes their nets and fills.
+``eco/count_changes.py`` counts the changes against the base and ``eco/check_grid.py`` compares
+the power grid's shapes. Each round is then signed off in full with
+``signoff/LEVEL_eco.toml``, whose ``[frozen]`` table starts from the base's final DEF.
+
+Bank, round 1
+-------------
+
+The round ran with ``make eco-bank ECO_BASE_ROOT=...`` on the bank of the closure pass (the
+database of R13, commit b59e20f) and changed nothing::
+
+   eco round 1: 506 clock nets and 505 of their drivers held
+   eco round 1: 0 cells added or resized
+   changed          0 of 24225 base instances, 0.00%
+   pass change count: 0.00% of the base instances, at most 3.0%
+   pass power grid: every special net shape as in the base
+
+Its own timing sessions, one corner and mode each::
+
+   eco_timing corner SS mode func  setup_wns 109.4 setup_tns 0.0 setup_failing 0 hold_wns 19.4
+   eco_timing corner FF mode func  setup_wns 361.7 setup_tns 0.0 setup_failing 0 hold_wns 8.0
+   eco_timing corner SS mode shift setup_wns 4499.5 hold_wns 19.4
+   eco_timing corner FF mode shift setup_wns 4592.9 hold_wns 8.0
+
+``signoff run signoff/fcu_bank_eco.toml --record`` gave SIGNOFF PASS (29 checks, ``frozen``
+included): setup +109.4 ps at SS and hold +8.0 ps at FF at 1.0 GHz, 43.3 mW at the faster clock.
+
+Top
+---
+
+Not run in this pass on the final base. R12 timed the routed top of the first build of this pass
+at 1.0 GHz (setup +25.1 ps at SS, hold +2.7 ps at FF, no failing endpoint), so a round is
+expected to make few or no edits.
+
+=========  =====  =========  =========  =========  =========  =====  =======  =======  =====  ========  ================
+Level      Round  Setup SS   TNS SS     Hold FF    TNS FF     Added  Removed  Resized  Moved  Share     Measured by
+=========  =====  =========  =========  =========  =========  =====  =======  =======  =====  ========  ================
+fcu_bank   1      +109.4 ps  0          +8.0 ps    0          0      0        0        0      0.00%     eco_timing, signoff
+fcu        1      not run
+=========  =====  =========  =========  =========  =========  =====  =======  =======  =====  ========  ================
+
+Both modes give the same hold at FF. Shift setup is over 4.4 ns at both corners.

@@ -10,62 +10,68 @@ block placed four times. The design has 29 SRAM macros.
 
 ![Placed fcu](doc/images/fcu_place.png)
 
-The picture shows the placed top of the first full pass (R10): the four banks, drawn from their
-abstracts, in the corners, the resolved-tile buffers at the north end of the column, the quad
-FIFO above the south strip, and the AHB port buffers and repeaters in the channel between banks
-0 and 2. It is made by `flow/scripts/layout_image.py`.
+The picture shows the placed top of the clean sign-off run (R14): the four banks, drawn from
+their abstracts, in the corners, the resolved-tile buffers at the north end of the column, the
+quad FIFO above the south strip, and the AHB port buffers and repeaters in the channel between
+banks 0 and 2. It is made by `flow/scripts/layout_image.py`.
 
 ## Status
 
-The base revision at 960 MHz is **not signed off**. Both levels are built from the committed
-scripts to GDS. `fcu_bank` passes its sign-off (SIGNOFF PASS, R09). `fcu` passes every sign-off
-check but `gatesim` (SIGNOFF OPEN), which stands in `signoff/pending` with its cause (R10): gate-level runs from
-random starts stop on a bank assertion 4 ns into the run. The bank's checks arm on the first low
-of their reset, which a random start of the top can show them before the real reset. The
-netlists are not at fault, and the fix changes RTL files (see RTL freeze).
+The base revision at 960 MHz is **not signed off yet**. One `make signoff` from a clean checkout
+(commit `e5d6200`, R14) built both levels to GDS. `fcu_bank` passes its sign-off, also with
+`--release` (SIGNOFF PASS, figures recorded, R13 and R14). The top's clock, hold and own checks
+now pass (`check_final.py`: 0 failures, port registers within 29.5 ps of their mean, boundary
+registers within 20.6 ps of the banks' registers), but its repair on the routed level left 17
+router violations, spacing to the rails on clock trunk nets with a double-spacing rule and two
+shorts beside them (R13, Routed repair on the top). The fix, a whole route from the guides at
+the LEF's own rules when the repair's own route fails, is committed (`0268820`) and was not yet
+through a clean run when these figures were written.
 
-Two own checks fail at the top and stand in `signoff/pending` as project rows (R10). The clock
-tree clocks the registers that face each bank 36 to 51 ps ahead of the bank's own registers at
-SS, against a 30 ps bound, and the clk port registers lie up to 34.7 ps from their mean, against
-the specification's 30 ps. Signed-off slack and flat timing include both skews and pass. The
-1.0 GHz ECO revision has not started.
+The ECO revision at 1.0 GHz has its bank signed off: one round with no edit, SIGNOFF PASS at
+1.0 GHz (R15). The top's round has not run on the final base. Timing of the routed base at
+1.0 GHz found no failing endpoint at either level or flat (R12).
 
-## RTL freeze
+## RTL and netlist freeze
 
-The RTL is frozen at commit `a6d211b` ("Arm the RTL assertions only after the first reset"), and
-the outlines and pins are fixed with it: the bank's core at 125.28 x 97.20 um and the top's die
-at 369.792 x 231.120 um (1.600:1), derived in the specification, section Outline at RTL freeze.
-A later RTL change needs a reason from a report, a review finding or a failing test. One is
-known: the arming of the bank's assertions above.
+The RTL is frozen at commit `a6d211b`, and the outlines and pins are fixed with it: the bank's
+core at 125.28 x 97.20 um and the top's die at 369.792 x 231.120 um (1.600:1), derived in the
+specification, section Outline at RTL freeze. One RTL change followed, at `cdef1bc`, for the
+gate-level arming of the simulation checks. It lies under `ifndef SYNTHESIS`, and the
+synthesized netlists of both levels did not change (R13).
+
+The base netlist is not frozen yet, since the top has no passing sign-off on this netlist. The
+bank's netlist and layout at commit `e5d6200` are the ones its ECO revision starts from.
 
 ## Targets and results
 
-Figures are from this revision's runs, named in the last column and recorded in `runs/`. Timing
-is at SS (0.63 V, 100 C) and FF with 5% derates and the specification's uncertainty. Sign-off
-figures come from `signoff run`, the others from the flow's own reports.
+Figures are from the runs named in the last column and recorded in `runs/`. Timing is at SS
+(0.63 V, 100 C) and FF with 5% derates and the specification's uncertainty. Sign-off figures
+come from `signoff run`, the others from the flow's own reports. Figures on paths through an
+SRAM, and power and IR drop, rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +145.0 ps, hold +9.9 ps; top: setup +42.1 ps, hold +2.7 ps (`slack` passes at both levels) | R09, R10 |
-| Flat timing across the hierarchy | no negative slack | setup +30.8 ps at SS, hold +2.7 ps at FF, in both modes | R10 (`make flat-timing`) |
-| Core clock, ECO revision | 1.0 GHz | not started | |
+| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +151.1 ps, hold +8.0 ps (sign-off); top: setup +43.3 ps, hold +8.0 ps (flow's routed report) | R13, R14 |
+| Core clock, ECO revision | 1.0 GHz | bank: setup +109.4 ps, hold +8.0 ps (sign-off); top: not signed off, +25.1 ps and +2.7 ps in the look-ahead | R15, R12 |
+| Flat timing across the hierarchy | no negative slack | 960 MHz: setup +39.2 ps at SS, hold +9.0 ps at FF (first build of the pass); 1.0 GHz: +18.4 ps, +9.0 ps | R13, R12 |
 | Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03, both sign-off runs |
-| Testbench | every run passes on the RTL and the netlists | every run on the RTL; gate-level: bank 24 of 24, top 0 of 24 (pending, see Status) | R09, R10 |
-| Mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30 and 20 of 20, bank 28 of 30 and 17 of 20 | R09, R10 |
+| Testbench | every run passes on the RTL and the netlists | bank: every run, RTL and gate level, and the bank bench's nine runs | R13 |
+| Mutants | 26 of 30, 14 of 20 in control logic | bank 29 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | R11 |
 | Coverage | 90% of lines and branches | 100% at both levels, in CI | `signoff run --only coverage` |
-| Bank size | about 21,000 placed cells | 21,199 synthesized, 22,222 placed, 25,367 routed with 2,248 hold buffers | R09 |
-| Top size | about 10,000 placed cells | 10,695 synthesized, 11,933 placed, 14,339 routed with 1,568 hold buffers | R10 |
+| Bank size | about 21,000 placed cells | 21,199 synthesized, 24,289 placed with 1,105 hold buffers | R13 |
+| Top size | about 10,000 placed cells | 10,695 synthesized, 13,569 routed with 815 hold buffers | R14 |
 | SLVT share | at most 35% of cells per level | bank 0.1%, top 0.4% | `make check-final` |
 | Bank start utilization | 52% | 52% with taps (51.3% before) | R09 |
 | Channels | at most 12 um | 10.80 um between north and south banks, 9.94 um beside the column | `make check-final` |
 | Outline | about 1.6:1 | 369.792 x 231.120 um (1.600) | R10 |
-| Clock skew at port registers | within 30 ps of their mean | bank 14.7 ps; top 34.7 ps at SS, failing (28.5 ps on the build before) | R09, R10 |
-| Boundary registers against the banks' registers | balanced (our bound: 30 ps) | 36 to 51 ps apart at SS, failing | R10 |
-| Static IR drop | 2.5% in all, 1.25% per level | bank 0.68%; top 0.88% (1.56% before the M7 straps were doubled) | R09, R10 |
-| DRC, LVS | clean | 0 DRC and LVS passing at both levels | R09, R10 |
-| Sign-off | SIGNOFF PASS at every level | `fcu_bank` PASS; `fcu` OPEN: 28 checks pass, `gatesim` fails and is pending | R09, R10 |
+| Clock skew at port registers | within 30 ps of their mean | bank 12.5 ps; top 29.5 ps at SS, 17.2 ps at FF | R13, R14 |
+| Boundary registers against the banks' registers | balanced (our bound: 30 ps) | -9.8 to +7.3 ps at SS, -20.6 to -8.2 ps at FF | R14 |
+| Static IR drop | 2.5% in all, 1.25% per level | bank 0.67%; top 0.88% (R10) | R13, R10 |
+| DRC, LVS | clean | bank: 0 DRC, LVS passing; top: 17 router violations after the routed repair | R13, R14 |
+| Sign-off | SIGNOFF PASS at every level | `fcu_bank` PASS, also with `--release`; `fcu` not yet | R13, R14 |
 
 `BLEND_SAMPLES` is 4, the plan's value, because only 4 meets the locked throughput goal (R01).
+At 2 the bench passes and gives 367 quads per 1,000 cycles (`make bench-blend2`, R13).
 
 ## Own checks
 
