@@ -190,5 +190,5 @@ to 21.2 ps after at FF. The view-based check read -9.2 to +7.8 ps and -20.1 to -
 same build, so at SS it is about 10 ps kinder than the truth: the view's mid point (190.9 ps)
 lies under the bank's mean insertion (195.2 ps) and the pin's slew adds a few ps. Both lie well
 inside 30 ps. With the bank's own clock report, as R10's check read it, the same build would
-have shown -37 to -20 ps at SS. The tree of R10 had the same five-stage chain, so most of R10's
+have shown -46.7 to -29.7 ps at SS. The tree of R10 had the same five-stage chain, so most of R10's
 miss was the check's and not the tree's.
