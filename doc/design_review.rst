@@ -158,16 +158,18 @@ Status in this revision
 -----------------------
 
 Every bench run named above passes on the RTL (``signoff run signoff/fcu.toml --only bench``),
-and so does the four-state simulation. Both levels were built to GDS and run through their full
-sign-off in the first full pass. The bank passes (R09), which covers DR-3 and DR-15 for the bank
-at 960 MHz and gives DR-14's figure: 2,248 hold buffers in the bank after repair at FF with a
-15 ps margin, against the plan's estimate of about 450. The top's sign-off (R10) covers DR-16
-(``clocks`` and ``sdc`` pass, though our own check reads the port registers up to 34.7 ps from
-their mean against the specification's 30 ps), R2-1 (the output budgets of ``frag_ready`` and
-``wb_valid`` in ``slack`` and ``sdc``) and R2-3 (``hresetn`` timed against its 1.25 ns budget
-in ``slack``), and the top's 1,568 hold buffers complete DR-14. The top fails ``gatesim`` from
-random starts, where a bank assertion arms on a reset glitch of the random start (R10).
-Not run: the bank at 1.0 GHz (DR-3).
+and so does the four-state simulation. The bank passes its full sign-off on the clean run of
+R14, with ``--release`` as well, which covers DR-3 and DR-15 for the bank at 960 MHz. DR-3 at
+1.0 GHz is covered by the bank's ECO revision, signed off at 1.0 GHz with setup +109.4 ps at SS
+(R15), and by the look-ahead timing of both levels and the flat design at 1.0 GHz (R12). DR-14's
+figures are now 1,105 hold buffers in the bank and 815 in the top (R13, R14), against 2,248 and
+1,568 before the scan links and the SRAM clocks were dealt with, and the plan's estimate of about
+450 and 700. R13 gives the cause of what stays. DR-16 is covered by ``clocks`` and ``sdc`` in
+the top's sign-off and by our own check, which reads the top's port registers within 29.5 ps of
+their mean at SS (R14). R2-1 (the output budgets of ``frag_ready`` and ``wb_valid``) and R2-3
+(``hresetn`` timed against its 1.25 ns budget) are covered by ``slack`` and ``sdc`` in the top's
+sign-off (R10). The top's gate-level runs from random starts, which stopped on a reset glitch
+of the random start in R10, are covered by the arming change of R13 and the top's ``gatesim``.
 
 Two limits of the bench are known. It cannot look inside ``dut``, so the rule of DR-1 that each
 bank accepts exactly the fragments sent to it is checked by the RTL's credit and queue assertions

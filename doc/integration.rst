@@ -108,7 +108,7 @@ A budget is the part of the period that belongs to the neighbour: its clock to o
 for an input, or its wire and setup for an output. It counts from the mean clock arrival at the
 block's port registers, so the chip's tree must deliver ``clk`` and ``hclk`` to the neighbours'
 flops at the same time as to those registers. The timing views include the block's own insertion
-delay in their arcs (373 ps at SS on ``clk``, R10). The minimum delay is 0 on every port, and in
+delay in their arcs (a mean of 378 ps at SS on ``clk``, R14). The minimum delay is 0 on every port, and in
 ``shift`` every port has half of the 10 ns scan period on each side.
 
 =================================  ===============  ===============  ==========
@@ -124,9 +124,8 @@ Ports                              base (960 MHz)   ECO (1.0 GHz)    Clock
 ``rst_n`` is asynchronous and reaches only the first flop of the core reset synchronizer. Its
 wire is bounded to one core period and it has no hold check.
 
-The port registers lie up to 34.7 ps from their mean at SS, against the specification's 30 ps
-(R10). Sign-off and flat timing include this spread, but a chip-level budget that assumes
-30 ps must allow the extra 4.7 ps.
+The port registers lie within 29.5 ps of their mean at SS and 17.2 ps at FF (R14), inside the
+specification's 30 ps, which a chip-level budget can assume.
 
 
 Resets
@@ -180,7 +179,7 @@ that its own drop to the M7 straps fits the chip's share.
 =======================  ================================  ======
 Figure                   Value                             Run
 =======================  ================================  ======
-Bank static drop         0.68% (estimate)                  R09
+Bank static drop         0.67% (estimate)                  R13
 Top static drop          0.88% (estimate)                  R10
 Workload power, TT       42.1 mW a bank, 211.6 mW the      R09,
                          block with its banks (estimate)   R10
@@ -251,7 +250,7 @@ power (1.5 to 4 mW), so they are estimates too.
 ==============================================  ==============================  ======
 Figure (base revision, 960 MHz)                 Value                           Run
 ==============================================  ==============================  ======
-Bank setup at SS, hold at FF (sign-off)         +145.0 ps, +9.9 ps (estimate)   R09
+Bank setup at SS, hold at FF (sign-off)         +151.1 ps, +8.0 ps (estimate)   R14
 Top setup at SS, hold at FF (sign-off)          +42.1 ps, +2.7 ps (estimate)    R10
 Flat timing, setup at SS, hold at FF            +30.8 ps, +2.7 ps (estimate)    R10
 ==============================================  ==============================  ======
