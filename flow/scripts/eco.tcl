@@ -119,9 +119,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer -clock M4-$max_l
 # scan input of an untouched flop without an access point (DRT-1231), and after those nets
 # were routed again it stayed at 17 spacing violations on clock trunk nets that its repair
 # had ripped up. If the first route stops or leaves violations after 20 iterations, every
-# wire is taken off and the level is routed again from its guides. A whole route from the
-# guides with the tree's double-spacing rules still left those 17 violations, so that route
-# runs at the LEF's own rules, which sign-off holds every net to.
+# wire is taken off and the level is routed again from its guides.
 set drc_report $reports/5_3_eco_drc.rpt
 proc route_markers {drc_report} {
   if {![file exists $drc_report]} {
@@ -138,19 +136,13 @@ set message ""
 if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message] || [route_markers $drc_report]} {
   puts "eco: the route of the changes ended with [route_markers $drc_report] violations ($message)"
   set whole 0
-  set relaxed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
     incr whole
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr relaxed
-    }
   }
-  puts "eco: $relaxed clock nets lose their double-spacing rule"
   puts "eco: $whole nets routed again from their guides"
   file delete $drc_report
   detailed_route -output_drc $drc_report -verbose 1
