@@ -42,5 +42,43 @@ route from the guides that followed ended with 17 violations on the clock trunk 
    eco: 14642 nets routed again from their guides
    eco cells 32 nets 64 router violations 17
 
-The top therefore goes to sign-off with 17 router violations. Commit ``0268820`` routes that
-whole route at the LEF's own spacing, without the tree's double-spacing rule.
+Sign-off's own view of the same layout differs: its ``routing`` check holds nets with a
+non-default rule to the LEF's spacing, and its ``drc`` check runs the kit's deck on the GDS.
+Both passed, so the 17 markers are spacing to the trunk's own double-spacing rule and not
+violations of the kit's rules::
+
+   PASS  routing      6 of 6 items passed, 399 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 986 s
+
+A whole route at the LEF's own spacing (commit 0268820) was therefore taken back, so that the
+committed scripts rebuild this layout.
+
+The top's sign-off ended SIGNOFF FAIL on two items of bookkeeping, with every design check
+passing::
+
+   FAIL  gatesim      24 of 25 items passed, 235 s
+           fail pending/*: nothing fails under the pending row fcu:gatesim:*: remove the row
+   FAIL  record       15 of 16 items passed, 0 s
+           fail cell_area_um2: 2070.5, recorded as 2127.6 (within 42.6)
+   SIGNOFF FAIL fcu (not signed off): 28 passed; failed: gatesim, record
+
+Every gate-level run of the top passed from every start, so the pending row for ``gatesim``
+no longer matched a failure. The cell area fell by 2.7% with the hold buffers (815 against
+1,568), outside the record's 2%. Both were mended at commit 6e2d0e7: the pending list is empty,
+and ``signoff run signoff/fcu.toml --record`` on this build wrote the top's figures.
+
+==========================================  ==============  ==============
+fcu                                         R10             this run
+==========================================  ==============  ==============
+Setup, SS (both modes' worst)               +42.1 ps        +41.8 ps
+Hold, FF                                    +2.7 ps         +8.0 ps
+Placed cells (sign-off's count)             14,339          13,766
+Hold buffers                                1,568           815
+Cell area                                   2,127.6 um2     2,070.5 um2
+Power (TT, workload activity)               211.6 mW        211.4 mW
+Static IR drop                              0.88%           0.88%
+Clock insertion, skew, port skew (SS)       not recorded    378 ps, 53 ps, 29.5 ps
+DRC (kit deck), LVS                         0, pass         0, pass
+Cells of all levels                         not recorded    95,481
+==========================================  ==============  ==============
