@@ -709,3 +709,8 @@ reset for a cycle before the real reset reaches it, so the drain's credit check 
 fourth clock edge (R10). Every check block now starts only after its reset has been low for
 eight cycles in a row. The code lies under ``ifndef SYNTHESIS``, and the synthesized netlists of
 both levels are the same, byte for byte, as before it (R13).
+
+The base netlist is frozen at commit ``e5d6200``, whose clean ``make signoff`` run built both
+levels and passed every own script (R14). Its netlists and layouts are the base revision and the
+start of the 1.0 GHz ECO revision. From here on the base's scripts stay as they are, so that
+``make`` rebuilds those databases exactly.

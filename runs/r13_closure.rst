@@ -192,3 +192,20 @@ lies under the bank's mean insertion (195.2 ps) and the pin's slew adds a few ps
 inside 30 ps. With the bank's own clock report, as R10's check read it, the same build would
 have shown -46.7 to -29.7 ps at SS. The tree of R10 had the same five-stage chain, so most of R10's
 miss was the check's and not the tree's.
+
+Hold margins and the paths across the bank boundary
+---------------------------------------------------
+
+On the clean run of R14 the worst hold at FF is +8.0 ps at both levels and flat, in both modes,
+against +9.9 ps (bank), +2.7 ps (top) and +2.7 ps (flat) in R09 and R10. At the bank it is a
+scan link at the 8 ps shift margin. The top's +2.7 ps of R10 was a fragment port register, which
+now has its hold buffers from the functional pass. Flat, the worst hold inside each bank is
++8.0 ps at FF, the same as in the bank's own sign-off.
+
+The top's hold report finds no hold buffer on a path into a bank, in the first build of this
+pass and in the clean run. Its 815 buffers serve register D pins (504, most of them the port
+registers behind the fragment inputs, whose minimum input delay is 0), SRAM inputs (201) and
+scan links (110). Paths out of the banks are not among the ten worst setup paths flat: all ten
+run from ``wb_ready`` to the writeback registers, the worst at +32.9 ps at SS. Flat, the banks'
+registers come 2.7 to 19.7 ps after the registers that face them at SS and 9.6 to 21.6 ps after
+at FF.

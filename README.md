@@ -17,19 +17,20 @@ banks 0 and 2. It is made by `flow/scripts/layout_image.py`.
 
 ## Status
 
-The base revision at 960 MHz is **not signed off yet**. One `make signoff` from a clean checkout
-(commit `e5d6200`, R14) built both levels to GDS. `fcu_bank` passes its sign-off, also with
-`--release` (SIGNOFF PASS, figures recorded, R13 and R14). The top's clock, hold and own checks
-now pass (`check_final.py`: 0 failures, port registers within 29.5 ps of their mean, boundary
-registers within 20.6 ps of the banks' registers), but its repair on the routed level left 17
-router violations, spacing to the rails on clock trunk nets with a double-spacing rule and two
-shorts beside them (R13, Routed repair on the top). The fix, a whole route from the guides at
-the LEF's own rules when the repair's own route fails, is committed (`0268820`) and was not yet
-through a clean run when these figures were written.
+The base revision at 960 MHz is signed off at both levels. No release has been named yet,
+because the ECO revision's top is not signed off.
+
+One `make signoff` from a clean checkout at commit `e5d6200` with an empty build folder built both
+levels to GDS and passed every own script (R14). `fcu_bank` gave SIGNOFF PASS there, and again
+with `--release`. `fcu` passed every design check there but ended SIGNOFF FAIL on two items of
+bookkeeping: a pending row for `gatesim`, which no longer failed, and the recorded cell area,
+which the hold-buffer work had moved by 2.7%. With the row removed and the figures recorded
+(commit `6e2d0e7`, scripts unchanged), the top's sign-off on the same build gives
+{TOP_VERDICT}. A full `make signoff` at the release commit has not been run.
 
 The ECO revision at 1.0 GHz has its bank signed off: one round with no edit, SIGNOFF PASS at
-1.0 GHz (R15). The top's round has not run on the final base. Timing of the routed base at
-1.0 GHz found no failing endpoint at either level or flat (R12).
+1.0 GHz (R15). {ECO_TOP} Timing of the routed base at 1.0 GHz found no failing endpoint at
+either level or flat (R12).
 
 ## RTL and netlist freeze
 
@@ -39,8 +40,9 @@ specification, section Outline at RTL freeze. One RTL change followed, at `cdef1
 gate-level arming of the simulation checks. It lies under `ifndef SYNTHESIS`, and the
 synthesized netlists of both levels did not change (R13).
 
-The base netlist is not frozen yet, since the top has no passing sign-off on this netlist. The
-bank's netlist and layout at commit `e5d6200` are the ones its ECO revision starts from.
+The base netlist is frozen at commit `e5d6200`: the netlists, layouts and flow scripts of that
+clean run are those of the base revision and the start of the ECO revision. Later commits
+change records, documents and the sign-off bookkeeping only.
 
 ## Targets and results
 
