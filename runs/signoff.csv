@@ -1,18 +1,18 @@
 name,figure,value
 fcu,bench_quads_per_kcycle,486
-fcu,cell_area_um2,2127.64
+fcu,cell_area_um2,2070.49
 fcu,core_area_um2,82889
 fcu,die_area_um2,85466.3
 fcu,excepted_endpoints,824
 fcu,exceptions,14
-fcu,hold_slack_ns,0.002688
+fcu,hold_slack_ns,0.008013
 fcu,max_delays_ns,1.04167
 fcu,period_ns,1.04167
-fcu,power_mw,211.646
-fcu,setup_slack_ns,0.042135
+fcu,power_mw,211.36
+fcu,setup_slack_ns,0.041768
 fcu,synth_cells,10695
 fcu,timed_endpoints,12440
-fcu,wire_length_um,180979
+fcu,wire_length_um,178333
 fcu_bank,bench_quads_per_kcycle,486
 fcu_bank,cell_area_um2,3511.91
 fcu_bank,core_area_um2,12177.2
