@@ -149,6 +149,26 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0
      - 3,512 (24,289 cells)
      - R15
+   * - clean make signoff, bank
+     - fcu_bank
+     - GDS, full sign-off (PASS, also --release)
+     - 0 (worst +151.1)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 3,512 (24,289 cells)
+     - R14
+   * - clean make signoff, top
+     - fcu
+     - GDS, full sign-off (PASS once recorded)
+     - 0 (worst +41.8)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 2,070 (13,766 cells)
+     - R14
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation
