@@ -180,9 +180,9 @@ that its own drop to the M7 straps fits the chip's share.
 Figure                   Value                             Run
 =======================  ================================  ======
 Bank static drop         0.67% (estimate)                  R13
-Top static drop          0.88% (estimate)                  R10
-Workload power, TT       42.1 mW a bank, 211.6 mW the      R09,
-                         block with its banks (estimate)   R10
+Top static drop          0.88% (estimate)                  R14
+Workload power, TT       42.1 mW a bank, 211.4 mW the      R14
+                         block with its banks (estimate)
 =======================  ================================  ======
 
 
@@ -251,11 +251,11 @@ power (1.5 to 4 mW), so they are estimates too.
 Figure (base revision, 960 MHz)                 Value                           Run
 ==============================================  ==============================  ======
 Bank setup at SS, hold at FF (sign-off)         +151.1 ps, +8.0 ps (estimate)   R14
-Top setup at SS, hold at FF (sign-off)          +42.1 ps, +2.7 ps (estimate)    R10
-Flat timing, setup at SS, hold at FF            +30.8 ps, +2.7 ps (estimate)    R10
+Top setup at SS, hold at FF (sign-off)          +41.8 ps, +8.0 ps (estimate)    R14
+Flat timing, setup at SS, hold at FF            +32.9 ps, +8.0 ps (estimate)    R14
 ==============================================  ==============================  ======
 
-At R10 the base revision is not signed off. The top's sign-off is OPEN on its gate-level
-simulation, and two clock checks of our own fail (the port-register spread above, and the top's
-registers that face each bank, which are clocked 36 to 51 ps ahead of the bank's own registers at
-SS against our bound of 30 ps). The ECO revision has no recorded run yet.
+The base revision is signed off at both levels on the clean run of R14. The ECO revision's bank
+is signed off at 1.0 GHz (setup +109.4 ps at SS, hold +8.0 ps at FF, R15). The ECO revision's
+top has one round of one added cell, timed at 1.0 GHz with setup +20.4 ps and hold +8.3 ps, and
+is not signed off yet.

@@ -32,18 +32,34 @@ Its own timing sessions, one corner and mode each::
 ``signoff run signoff/fcu_bank_eco.toml --record`` gave SIGNOFF PASS (29 checks, ``frozen``
 included): setup +109.4 ps at SS and hold +8.0 ps at FF at 1.0 GHz, 43.3 mW at the faster clock.
 
-Top
----
+Top, round 1
+------------
 
-Not run in this pass on the final base. R12 timed the routed top of the first build of this pass
-at 1.0 GHz (setup +25.1 ps at SS, hold +2.7 ps at FF, no failing endpoint), so a round is
-expected to make few or no edits.
+The round ran inside the clean ``make signoff`` of R14 on the final base (commit e5d6200). It
+changed one cell and routed its two nets clean::
+
+   eco round 1: 410 clock nets and 408 of their drivers held
+   eco round 1: 1 cells added or resized
+   eco round 1: 2 nets to route again
+   changed          1 of 13569 base instances, 0.01%
+   pass change count: 0.01% of the base instances, at most 3.0%
+
+Its own timing sessions at 1.0 GHz::
+
+   eco_timing corner SS mode func  setup_wns 20.4 setup_tns 0.0 setup_failing 0 hold_wns 26.9
+   eco_timing corner FF mode func  setup_wns 193.8 setup_tns 0.0 setup_failing 0 hold_wns 8.3
+   eco_timing corner SS mode shift setup_wns 467.2 hold_wns 26.9
+   eco_timing corner FF mode shift setup_wns 719.9 hold_wns 8.3
+
+The sign-off of ``signoff/fcu_eco.toml`` on this round had not finished when this record was
+written, and ``fcu_eco`` has no recorded figures yet, so its ``record`` check cannot pass until
+a run with ``--record``.
 
 =========  =====  =========  =========  =========  =========  =====  =======  =======  =====  ========  ================
 Level      Round  Setup SS   TNS SS     Hold FF    TNS FF     Added  Removed  Resized  Moved  Share     Measured by
 =========  =====  =========  =========  =========  =========  =====  =======  =======  =====  ========  ================
 fcu_bank   1      +109.4 ps  0          +8.0 ps    0          0      0        0        0      0.00%     eco_timing, signoff
-fcu        1      not run
+fcu        1      +20.4 ps   0          +8.3 ps    0          1      0        0        0      0.01%     eco_timing
 =========  =====  =========  =========  =========  =========  =====  =======  =======  =====  ========  ================
 
-Both modes give the same hold at FF. Shift setup is over 4.4 ns at both corners.
+Both modes give the same hold at FF. Shift setup is over 4.4 ns at the bank and 0.46 ns at the top.

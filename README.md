@@ -25,12 +25,15 @@ levels to GDS and passed every own script (R14). `fcu_bank` gave SIGNOFF PASS th
 with `--release`. `fcu` passed every design check there but ended SIGNOFF FAIL on two items of
 bookkeeping: a pending row for `gatesim`, which no longer failed, and the recorded cell area,
 which the hold-buffer work had moved by 2.7%. With the row removed and the figures recorded
-(commit `6e2d0e7`, scripts unchanged), the top's sign-off on the same build gives
-{TOP_VERDICT}. A full `make signoff` at the release commit has not been run.
+(commits `6e2d0e7` and `55c3ff3`, scripts unchanged), the top's sign-off on the same build
+gives SIGNOFF PASS with `--release` (30 checks, every figure within the record). A full
+`make signoff` at the latest commit has not been run.
 
 The ECO revision at 1.0 GHz has its bank signed off: one round with no edit, SIGNOFF PASS at
-1.0 GHz (R15). {ECO_TOP} Timing of the routed base at 1.0 GHz found no failing endpoint at
-either level or flat (R12).
+1.0 GHz (R15). The top's one round on the final base changed one cell (0.01% of 13,569, grid
+unchanged) and times at 1.0 GHz with setup +20.4 ps at SS and hold +8.3 ps at FF in its own
+sessions, but its sign-off had not finished when these figures were written (R15). Timing of
+the routed base at 1.0 GHz found no failing endpoint at either level or flat (R12).
 
 ## RTL and netlist freeze
 
@@ -53,24 +56,24 @@ SRAM, and power and IR drop, rest on the SRAMs' typical-only views and are estim
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +151.1 ps, hold +8.0 ps (sign-off); top: setup +43.3 ps, hold +8.0 ps (flow's routed report) | R13, R14 |
-| Core clock, ECO revision | 1.0 GHz | bank: setup +109.4 ps, hold +8.0 ps (sign-off); top: not signed off, +25.1 ps and +2.7 ps in the look-ahead | R15, R12 |
-| Flat timing across the hierarchy | no negative slack | 960 MHz: setup +39.2 ps at SS, hold +9.0 ps at FF (first build of the pass); 1.0 GHz: +18.4 ps, +9.0 ps | R13, R12 |
+| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +151.1 ps, hold +8.0 ps; top: setup +41.8 ps, hold +8.0 ps (`slack` passes at both levels) | R14 |
+| Core clock, ECO revision | 1.0 GHz | bank: setup +109.4 ps, hold +8.0 ps (SIGNOFF PASS); top: not signed off, +25.1 ps and +2.7 ps on the first build of this pass | R15, R12 |
+| Flat timing across the hierarchy | no negative slack | 960 MHz: setup +32.9 ps at SS, hold +8.0 ps at FF, both modes; 1.0 GHz: +18.4 ps and +9.0 ps on the first build of this pass | R14, R12 |
 | Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03, both sign-off runs |
-| Testbench | every run passes on the RTL and the netlists | bank: every run, RTL and gate level, and the bank bench's nine runs | R13 |
-| Mutants | 26 of 30, 14 of 20 in control logic | bank 29 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | R11 |
+| Testbench | every run passes on the RTL and the netlists | every run at both levels, RTL and gate level, and the bank bench's nine runs | R14 |
+| Mutants | 26 of 30, 14 of 20 in control logic | bank 29 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | R11, R14 |
 | Coverage | 90% of lines and branches | 100% at both levels, in CI | `signoff run --only coverage` |
-| Bank size | about 21,000 placed cells | 21,199 synthesized, 24,289 placed with 1,105 hold buffers | R13 |
-| Top size | about 10,000 placed cells | 10,695 synthesized, 13,569 routed with 815 hold buffers | R14 |
-| SLVT share | at most 35% of cells per level | bank 0.1%, top 0.4% | `make check-final` |
+| Bank size | about 21,000 placed cells | 21,199 synthesized, 24,289 placed with 1,105 hold buffers | R14 |
+| Top size | about 10,000 placed cells | 10,695 synthesized, 13,766 placed with 815 hold buffers; 95,481 cells over all levels | R14 |
+| SLVT share | at most 35% of cells per level | bank 0.1%, top 0.4% | R14 (`make check-final`) |
 | Bank start utilization | 52% | 52% with taps (51.3% before) | R09 |
 | Channels | at most 12 um | 10.80 um between north and south banks, 9.94 um beside the column | `make check-final` |
 | Outline | about 1.6:1 | 369.792 x 231.120 um (1.600) | R10 |
-| Clock skew at port registers | within 30 ps of their mean | bank 12.5 ps; top 29.5 ps at SS, 17.2 ps at FF | R13, R14 |
-| Boundary registers against the banks' registers | balanced (our bound: 30 ps) | -9.8 to +7.3 ps at SS, -20.6 to -8.2 ps at FF | R14 |
-| Static IR drop | 2.5% in all, 1.25% per level | bank 0.67%; top 0.88% (R10) | R13, R10 |
-| DRC, LVS | clean | bank: 0 DRC, LVS passing; top: 17 router violations after the routed repair | R13, R14 |
-| Sign-off | SIGNOFF PASS at every level | `fcu_bank` PASS, also with `--release`; `fcu` not yet | R13, R14 |
+| Clock skew at port registers | within 30 ps of their mean | bank 12.5 ps; top 29.5 ps at SS, 17.2 ps at FF | R14 |
+| Boundary registers against the banks' registers | balanced (our bound: 30 ps) | flat: banks 2.7 to 19.7 ps later at SS, 9.6 to 21.6 ps at FF | R14 |
+| Static IR drop | 2.5% in all, 1.25% per level | bank 0.67%, top 0.88% | R14 |
+| DRC, LVS | clean | 0 DRC and LVS passing at both levels | R14 |
+| Sign-off | SIGNOFF PASS at every level | base: `fcu_bank` PASS (also `--release`), `fcu` PASS with `--release` once recorded (FAIL in the clean run on a stale pending row and the record only); ECO: `fcu_bank_eco` PASS, `fcu_eco` not run | R14, R15 |
 
 `BLEND_SAMPLES` is 4, the plan's value, because only 4 meets the locked throughput goal (R01).
 At 2 the bench passes and gives 367 quads per 1,000 cycles (`make bench-blend2`, R13).
