@@ -8,9 +8,11 @@ synth = "build/eco/fcu/1_synth.v"
 odb = "build/eco/fcu/6_final.odb"
 gds = "build/eco/fcu/6_final.gds"
 
-# As for the bank, the start is make's copy of the base top's final DEF.
+# The start is make's copy of the base top's final database. The DEF serves the bank, whose
+# round makes no edit, but read from the DEF the top's core is the extent of its rows
+# (295.92 um wide), which [frozen] took for a changed outline.
 [frozen]
-start = "build/eco/fcu/0_base.def"
+start = "build/eco/fcu/0_base.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 [[mode]]
