@@ -169,6 +169,16 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0
      - 2,070 (13,766 cells)
      - R14
+   * - ECO round 1 at 1.0 GHz, one added cell
+     - fcu
+     - GDS, full sign-off (PASS once recorded)
+     - 0 (worst +20.4)
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 2,071 (13,570 cells)
+     - R15
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation

@@ -4,7 +4,24 @@ R14 Clean sign-off run of the base revision
 ``make signoff THREADS=12`` ran on a fresh clone at commit ``e5d6200`` with an empty build
 folder. It builds both levels from synthesis to GDS, runs both sign-off runs, the own checks
 with their negative cases, the four-state reset simulation, the scan shift simulation and flat
-timing with its negative cases, and then the ECO revision.
+timing with its negative cases, and then the ECO revision (R15). Its status file::
+
+   pass  fcu_bank to GDS
+   pass  fcu to GDS
+   pass  signoff fcu_bank
+   FAIL  signoff fcu
+   pass  own checks fcu_bank
+   pass  own checks fcu
+   pass  negative cases fcu_bank
+   pass  negative cases fcu
+   pass  four-state reset simulation
+   pass  scan shift simulation
+   pass  flat timing
+   pass  flat timing negative cases
+   FAIL  ECO revision at 1.0 GHz
+
+Flat timing of the base: setup +32.9 ps at SS in ``func`` (+508.9 ps in ``shift``), hold +8.0 ps
+at FF in both modes, +8.0 ps inside every bank, no unannotated net and no electrical miss.
 
 Bank
 ----

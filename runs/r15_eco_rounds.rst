@@ -51,15 +51,40 @@ Its own timing sessions at 1.0 GHz::
    eco_timing corner SS mode shift setup_wns 467.2 hold_wns 26.9
    eco_timing corner FF mode shift setup_wns 719.9 hold_wns 8.3
 
-The sign-off of ``signoff/fcu_eco.toml`` on this round had not finished when this record was
-written, and ``fcu_eco`` has no recorded figures yet, so its ``record`` check cannot pass until
-a run with ``--record``.
+In the clean run ``signoff run signoff/fcu_eco.toml`` passed 29 checks and failed two::
+
+   FAIL  frozen       5 of 6 items passed, 137 s
+           fail outline: 1 changes: core (was 2.16 2.16 295.92 228.96, is 2.16 2.16 367.632 228.96)
+   SIGNOFF FAIL fcu_eco (not signed off): 29 passed; failed: frozen, record
+
+Read from the base's DEF, the start of the comparison, the top's core is the extent of its rows,
+which end short of the east banks. The outline itself did not change. The top's ``[frozen]``
+table now starts from the base database (commit 1ffd1fb), and ``--only frozen`` on the same round
+then passed 6 of 6. ``record`` failed because ``fcu_eco`` had no recorded figures.
+``signoff run signoff/fcu_eco.toml --record`` at commit 1ffd1fb on the same round then gave::
+
+   SIGNOFF PASS fcu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +20.4 ps at SS, hold +8.3 ps at FF, 2,070.6 um2 of cells and 217.4 mW at 1.0 GHz.
+The bank's ECO sign-off in the clean run passed with its figures within the record::
+
+   SIGNOFF PASS fcu_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks of the ECO top fail on one item::
+
+   FAIL clk ss port registers within 30.2 ps of the mean (361 registers), at most 30
+
+The tree is the base's, which read 29.5 ps (R14). The register furthest out,
+``push_data[33]_reg``, hangs on a buffer above the leaves with no better leaf within 25 um, and
+the ECO revision may not change the tree, so the miss stands in ``signoff/pending`` as
+``own_port_spread_eco``. Flat timing of the ECO netlists at 1.0 GHz in ``func`` gives setup
++12.1 ps at SS and hold +8.0 ps at FF, with no failing endpoint.
 
 =========  =====  =========  =========  =========  =========  =====  =======  =======  =====  ========  ================
 Level      Round  Setup SS   TNS SS     Hold FF    TNS FF     Added  Removed  Resized  Moved  Share     Measured by
 =========  =====  =========  =========  =========  =========  =====  =======  =======  =====  ========  ================
 fcu_bank   1      +109.4 ps  0          +8.0 ps    0          0      0        0        0      0.00%     eco_timing, signoff
-fcu        1      +20.4 ps   0          +8.3 ps    0          1      0        0        0      0.01%     eco_timing
+fcu        1      +20.4 ps   0          +8.3 ps    0          1      0        0        0      0.01%     eco_timing, signoff
 =========  =====  =========  =========  =========  =========  =====  =======  =======  =====  ========  ================
 
 Both modes give the same hold at FF. Shift setup is over 4.4 ns at the bank and 0.46 ns at the top.

@@ -39,3 +39,17 @@ fcu_bank_eco,setup_slack_ns,0.109393
 fcu_bank_eco,synth_cells,21199
 fcu_bank_eco,timed_endpoints,15660
 fcu_bank_eco,wire_length_um,151817
+fcu_eco,bench_quads_per_kcycle,486
+fcu_eco,cell_area_um2,2070.56
+fcu_eco,core_area_um2,82889
+fcu_eco,die_area_um2,85466.3
+fcu_eco,excepted_endpoints,824
+fcu_eco,exceptions,14
+fcu_eco,hold_slack_ns,0.008262
+fcu_eco,max_delays_ns,1
+fcu_eco,period_ns,1
+fcu_eco,power_mw,217.389
+fcu_eco,setup_slack_ns,0.020378
+fcu_eco,synth_cells,10695
+fcu_eco,timed_endpoints,12440
+fcu_eco,wire_length_um,178337

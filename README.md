@@ -17,8 +17,7 @@ banks 0 and 2. It is made by `flow/scripts/layout_image.py`.
 
 ## Status
 
-The base revision at 960 MHz is signed off at both levels. No release has been named yet,
-because the ECO revision's top is not signed off.
+The base revision at 960 MHz is signed off at both levels.
 
 One `make signoff` from a clean checkout at commit `e5d6200` with an empty build folder built both
 levels to GDS and passed every own script (R14). `fcu_bank` gave SIGNOFF PASS there, and again
@@ -29,11 +28,15 @@ which the hold-buffer work had moved by 2.7%. With the row removed and the figur
 gives SIGNOFF PASS with `--release` (30 checks, every figure within the record). A full
 `make signoff` at the latest commit has not been run.
 
-The ECO revision at 1.0 GHz has its bank signed off: one round with no edit, SIGNOFF PASS at
-1.0 GHz (R15). The top's one round on the final base changed one cell (0.01% of 13,569, grid
-unchanged) and times at 1.0 GHz with setup +20.4 ps at SS and hold +8.3 ps at FF in its own
-sessions, but its sign-off had not finished when these figures were written (R15). Timing of
-the routed base at 1.0 GHz found no failing endpoint at either level or flat (R12).
+The ECO revision at 1.0 GHz ran inside the same clean run (R15). Its bank, one round with no
+edit, gives SIGNOFF PASS at 1.0 GHz. Its top, one round that added one cell (0.01%), passed 29
+sign-off checks and failed `frozen` and `record`: the frozen start was the base's DEF, from
+which the check read the top's core as the extent of its rows, and the top had no recorded
+figures. The start is now the base database (commit `1ffd1fb`), with which `frozen` passes on
+the same round. `signoff run signoff/fcu_eco.toml --record` on that round then gave SIGNOFF PASS at 1.0 GHz (30 checks, setup +20.4 ps at SS, hold +8.3 ps at FF) and wrote its figures. The ECO top's port registers lie 30.2 ps from their mean at SS,
+over the specification's 30 ps by 0.2 ps on the frozen tree, which stands in `signoff/pending`.
+Flat timing of the ECO netlists at 1.0 GHz passes in both modes (setup +12.1 ps at SS, hold
++8.0 ps at FF). No release has been named.
 
 ## RTL and netlist freeze
 
@@ -57,8 +60,8 @@ SRAM, and power and IR drop, rest on the SRAMs' typical-only views and are estim
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +151.1 ps, hold +8.0 ps; top: setup +41.8 ps, hold +8.0 ps (`slack` passes at both levels) | R14 |
-| Core clock, ECO revision | 1.0 GHz | bank: setup +109.4 ps, hold +8.0 ps (SIGNOFF PASS); top: not signed off, +25.1 ps and +2.7 ps on the first build of this pass | R15, R12 |
-| Flat timing across the hierarchy | no negative slack | 960 MHz: setup +32.9 ps at SS, hold +8.0 ps at FF, both modes; 1.0 GHz: +18.4 ps and +9.0 ps on the first build of this pass | R14, R12 |
+| Core clock, ECO revision | 1.0 GHz | bank: setup +109.4 ps, hold +8.0 ps (SIGNOFF PASS); top: setup +20.4 ps, hold +8.3 ps in its round's timing, `slack` passing in its sign-off | R15 |
+| Flat timing across the hierarchy | no negative slack | 960 MHz: setup +32.9 ps at SS, hold +8.0 ps at FF; 1.0 GHz (ECO netlists): +12.1 ps and +8.0 ps; both modes | R14, R15 |
 | Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03, both sign-off runs |
 | Testbench | every run passes on the RTL and the netlists | every run at both levels, RTL and gate level, and the bank bench's nine runs | R14 |
 | Mutants | 26 of 30, 14 of 20 in control logic | bank 29 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | R11, R14 |
@@ -69,11 +72,11 @@ SRAM, and power and IR drop, rest on the SRAMs' typical-only views and are estim
 | Bank start utilization | 52% | 52% with taps (51.3% before) | R09 |
 | Channels | at most 12 um | 10.80 um between north and south banks, 9.94 um beside the column | `make check-final` |
 | Outline | about 1.6:1 | 369.792 x 231.120 um (1.600) | R10 |
-| Clock skew at port registers | within 30 ps of their mean | bank 12.5 ps; top 29.5 ps at SS, 17.2 ps at FF | R14 |
+| Clock skew at port registers | within 30 ps of their mean | bank 12.5 ps; top 29.5 ps at SS, 17.2 ps at FF; ECO top 30.2 ps at SS, failing (pending) | R14, R15 |
 | Boundary registers against the banks' registers | balanced (our bound: 30 ps) | flat: banks 2.7 to 19.7 ps later at SS, 9.6 to 21.6 ps at FF | R14 |
 | Static IR drop | 2.5% in all, 1.25% per level | bank 0.67%, top 0.88% | R14 |
 | DRC, LVS | clean | 0 DRC and LVS passing at both levels | R14 |
-| Sign-off | SIGNOFF PASS at every level | base: `fcu_bank` PASS (also `--release`), `fcu` PASS with `--release` once recorded (FAIL in the clean run on a stale pending row and the record only); ECO: `fcu_bank_eco` PASS, `fcu_eco` not run | R14, R15 |
+| Sign-off | SIGNOFF PASS at every level | base: `fcu_bank` PASS (also `--release`), `fcu` PASS with `--release` once recorded (FAIL in the clean run on a stale pending row and the record only); ECO: `fcu_bank_eco` PASS; `fcu_eco` FAIL in the clean run on `frozen` (DEF start) and `record` only, PASS at 1.0 GHz once the start is the base database and the figures recorded | R14, R15 |
 
 `BLEND_SAMPLES` is 4, the plan's value, because only 4 meets the locked throughput goal (R01).
 At 2 the bench passes and gives 367 quads per 1,000 cycles (`make bench-blend2`, R13).
