@@ -138,5 +138,6 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/p
 The flow's stages are synthesis, floorplan, global placement, scan stitching, placement, clock
 tree, global route, detailed route, a repair on the routed and extracted level that routes its
 changes again, fill, the final database and the GDS. A stage reruns when the content of its
-inputs changes. On 8 threads the bank takes about 40 minutes to GDS and the top about 50, and
-`build/` is never committed.
+inputs changes. On 12 threads, in the clean run of R14,
+the bank took about 37 minutes to GDS and the top about 48, and the whole `make signoff` with
+the ECO revision about three hours. `build/` is never committed.
