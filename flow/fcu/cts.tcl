@@ -221,6 +221,7 @@ dict for {pin corners} $pins {
 set ports [port_registers]
 set taken {}
 set moved 0
+set early_ports {}
 dict for {pin corners} $pins {
   if {![dict exists $ports [get_name [$pin instance]]]} {
     continue
@@ -248,7 +249,10 @@ dict for {pin corners} $pins {
     }
   }
   if {$best eq ""} {
-    puts [format "cts: %s stays %+.1f ps off the mean, no better leaf within reach" [get_full_name $pin] $offset]
+    if {$offset < 0} {
+      lappend early_ports $pin
+    }
+    puts [format "cts: %s %+.1f ps off the mean, no better leaf within reach" [get_full_name $pin] $offset]
     continue
   }
   $iterm disconnect
@@ -260,6 +264,78 @@ dict for {pin corners} $pins {
 }
 estimate_parasitics -placement
 puts "cts: $moved port registers moved to other leaves"
+
+# Early port registers without a better leaf
+# In R14 push_data[33]_reg hung on a buffer above the leaves, 29.1 ps ahead of the mean at
+# SS, with no leaf within reach; the routed level read 29.5 ps against 30, and the ECO
+# revision, on the same tree, 30.2. Such a register gets a clock buffer of its own beside
+# it. We try each clock buffer master and keep the one that brings the register nearest the
+# mean at both corners, or none if none does better.
+set port_buffer_masters [lmap size {2 3 4 8} { format "BUFx%d_ASAP7_75t_%s" $size $vt }]
+proc port_offsets {pin} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set corners [dict get $pins $pin]
+  set offsets {}
+  foreach corner {ss ff} {
+    dict set offsets $corner [expr {1e12 * ([dict get $corners $corner] - [dict get $means $corner])}]
+  }
+  return $offsets
+}
+proc worst_of {offsets} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr {abs($value)} }]]
+}
+set delayed 0
+foreach pin $early_ports {
+  set iterm [sta::sta_to_db_pin $pin]
+  set register [$iterm getInst]
+  set name [get_name $register]
+  set clock_net [$iterm getNet]
+  set before [port_offsets $pin]
+  set best ""
+  set best_worst [worst_of $before]
+  foreach master_name $port_buffer_masters {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "cts: no master $master_name"
+    }
+    set buffer [odb::dbInst_create $block $master clkport_$delayed]
+    set output [odb::dbNet_create $block clknet_port_$delayed]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    place_beside $buffer $iterm
+    estimate_parasitics -placement
+    set offsets [port_offsets $pin]
+    puts [format "cts: %s behind %s: %+.1f ps at SS, %+.1f ps at FF" $name $master_name {*}[dict values $offsets]]
+    $iterm disconnect
+    $iterm connect $clock_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    if {[worst_of $offsets] < $best_worst} {
+      set best $master
+      set best_worst [worst_of $offsets]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: %s keeps its place in the tree, no buffer brings it nearer the mean" $name]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $best clkport_$delayed]
+  set output [odb::dbNet_create $block clknet_port_$delayed]
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  place_beside $buffer $iterm
+  incr delayed
+  puts [format "cts: %s gets a clock buffer %s of its own, %.1f ps off the mean at worst" $name \
+    [$best getName] $best_worst]
+}
+estimate_parasitics -placement
+puts "cts: $delayed port registers with a clock buffer of their own"
 lassign [::clock_arrival::measure clk] name pins means
 foreach corner {ss ff} {
   set clock_mean [expr {1e12 * [dict get $means $corner]}]
