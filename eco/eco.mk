@@ -100,7 +100,7 @@ endef
 # the frozen grid, both counted against the base.
 define eco_round
 $(ECO_DIR)/round$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_STAMPS)/round
-	ECO_ROUND=$(1) ECO_INPUT=$(ECO_DIR)/$(2) $(ECO_ENV) $(OPENROAD) eco/round.tcl 2>&1 \
+	ECO_ROUND=$(1) ECO_INPUT=$(ECO_DIR)/$(2) ECO_LOG=$(ECO_LOGS)/round$(1).log $(ECO_ENV) $(OPENROAD) eco/round.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/round$(1).log > /dev/null
 	$$(call eco_timing,$(ECO_DIR)/round$(1),$(ECO_REPORTS)/round$(1)_timing,$(ECO_BLOCK_VIEWS))
 	$(OPENROAD_PYTHON) eco/count_changes.py $(ECO_DIR)/0_base.odb $$@ --list $(ECO_REPORTS)/round$(1)_changes.txt 2>&1 \

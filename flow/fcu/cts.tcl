@@ -288,7 +288,7 @@ set delayed 0
 foreach pin $early_ports {
   set iterm [sta::sta_to_db_pin $pin]
   set register [$iterm getInst]
-  set name [get_name $register]
+  set name [$register getName]
   set clock_net [$iterm getNet]
   set before [port_offsets $pin]
   set best ""
