@@ -150,6 +150,9 @@ clean-level:
 # ---------------------------------------------------------------------------
 
 SIGNOFF_OUT := build/signoff
+# Flags of every sign-off run of make signoff, for example SIGNOFF_FLAGS=--release for the
+# release run.
+SIGNOFF_FLAGS ?=
 
 .PHONY: test test-model test-xcheck test-bench test-place test-early
 
@@ -228,8 +231,8 @@ signoff:
 	rm -f $(SIGNOFF_STATUS)
 	$(call step,fcu_bank to GDS,$(MAKE) LEVEL=fcu_bank gds views)
 	$(call step,fcu to GDS,$(MAKE) LEVEL=fcu gds)
-	$(call step,signoff fcu_bank,signoff run signoff/fcu_bank.toml --out $(SIGNOFF_OUT)/fcu_bank -j $(THREADS))
-	$(call step,signoff fcu,signoff run signoff/fcu.toml --out $(SIGNOFF_OUT)/fcu -j $(THREADS))
+	$(call step,signoff fcu_bank,signoff run signoff/fcu_bank.toml --out $(SIGNOFF_OUT)/fcu_bank -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call step,signoff fcu,signoff run signoff/fcu.toml --out $(SIGNOFF_OUT)/fcu -j $(THREADS) $(SIGNOFF_FLAGS))
 	$(call step,own checks fcu_bank,$(MAKE) LEVEL=fcu_bank check-final)
 	$(call step,own checks fcu,$(MAKE) LEVEL=fcu check-final)
 	$(call step,negative cases fcu_bank,$(MAKE) LEVEL=fcu_bank check-negative)

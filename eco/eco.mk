@@ -64,7 +64,7 @@ $(ECO_STAMPS)/%: FORCE | $(ECO_DIR)/.dirs
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 ECO_BLOCK_LIBS := $(if $(BLOCKS),$(foreach corner,SS TT FF,$(ECO_BLOCK_VIEWS)/$(BLOCKS)_$(corner).lib))
-$(ECO_STAMPS)/round: eco/eco.mk eco/round.tcl eco/timing.tcl eco/count_changes.py eco/check_grid.py \
+$(ECO_STAMPS)/round: eco/eco.mk eco/round.tcl $(FLOW_DIR)/scripts/route_check.tcl eco/timing.tcl eco/count_changes.py eco/check_grid.py \
   $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(ECO_BLOCK_LIBS)
 $(ECO_STAMPS)/6_final: $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/corners.tcl $(ECO_SDC_FUNC)
 $(ECO_STAMPS)/6_final_gds: $(FLOW_DIR)/scripts/stream.py $(if $(BLOCKS),$(ECO_BLOCK_GDS))
@@ -158,8 +158,8 @@ eco_step = ( $(2) ) && echo "pass  $(1)" >> $(ECO_SIGNOFF_STATUS) || echo "FAIL 
 eco-signoff: eco-top
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(ECO_SIGNOFF_STATUS)
-	$(call eco_step,signoff fcu_bank_eco,signoff run signoff/fcu_bank_eco.toml --out $(SIGNOFF_OUT)/fcu_bank_eco -j $(THREADS))
-	$(call eco_step,signoff fcu_eco,signoff run signoff/fcu_eco.toml --out $(SIGNOFF_OUT)/fcu_eco -j $(THREADS))
+	$(call eco_step,signoff fcu_bank_eco,signoff run signoff/fcu_bank_eco.toml --out $(SIGNOFF_OUT)/fcu_bank_eco -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call eco_step,signoff fcu_eco,signoff run signoff/fcu_eco.toml --out $(SIGNOFF_OUT)/fcu_eco -j $(THREADS) $(SIGNOFF_FLAGS))
 	$(call eco_step,own checks fcu_bank_eco,$(MAKE) LEVEL=fcu_bank eco-check)
 	$(call eco_step,own checks fcu_eco,$(MAKE) LEVEL=fcu eco-check)
 	$(call eco_step,ECO negative cases,$(MAKE) LEVEL=fcu_bank eco-negative)

@@ -207,6 +207,13 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco round $round: [dict size $rerouted] nets routed again from their guides"
 }
+
+# The router's checker on the whole level, where the level asks for it (ROUTE_CHECK)
+set checker "not run"
+if {$::env(ROUTE_CHECK)} {
+  source $::env(FLOW_DIR)/scripts/route_check.tcl
+  set checker [route_check_repair "eco round $round" $reports/round${round}_check.rpt 1]
+}
 check_antennas -report_file $reports/round${round}_antenna.txt
 
 set markers 0
@@ -216,7 +223,7 @@ if {[file exists $drc_report]} {
   close $drc_in
 }
 set drc_out [open $reports/round${round}_drc_count.txt w]
-puts $drc_out "round $round cells [llength $changed] nets [dict size $rerouted] router violations $markers"
+puts $drc_out "round $round cells [llength $changed] nets [dict size $rerouted] router violations $markers checker markers $checker"
 close $drc_out
 
 # Fill

@@ -18,6 +18,13 @@ ECO_HOLD_MARGIN ?= 10
 # had 8 to 15 ps.
 SHIFT_HOLD_MARGIN ?= 8
 
+# The router's checker on the whole routed level, with the nets it names routed again
+# (flow/scripts/route_check.tcl). The top sets it: its first routed level of R16 passed
+# the router's last pass with a corner spacing on M2 that sign-off's routing check found.
+# The bank's routed levels have passed that check as routed (R07 to R16). Every level
+# starts from 0 here, so that a block built from a top's make does not take the top's value.
+ROUTE_CHECK := 0
+
 # Clock tree options beyond the buffer list
 CTS_ARGS ?=
 
@@ -28,7 +35,7 @@ BLOCK_GDS := $(foreach block,$(BLOCKS),$(patsubst %/views,%,$(BLOCK_VIEWS))/6_fi
 
 -include $(LEVEL_DIR)/backend.mk
 
-export SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN CTS_ARGS ROUTE_ADJUSTMENTS BLOCK_GDS
+export SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN CTS_ARGS ROUTE_ADJUSTMENTS BLOCK_GDS ROUTE_CHECK
 
 BLOCK_LIBS := $(foreach block,$(BLOCKS),$(foreach corner,SS FF,$(BLOCK_VIEWS)/$(block)_$(corner).lib))
 
@@ -47,7 +54,7 @@ CORNERS_TCL := $(FLOW_DIR)/scripts/corners.tcl
 $(STAMPS)/4_cts: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(SDC_FUNC) $(LEVEL_DIR)/backend.mk $(BLOCK_LIBS) $(wildcard $(LEVEL_DIR)/cts.tcl)
 $(STAMPS)/5_1_global_route: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
 $(STAMPS)/5_2_detail_route: $(FLOW_DIR)/scripts/route.tcl
-$(STAMPS)/5_3_eco: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
+$(STAMPS)/5_3_eco: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_check.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
 $(STAMPS)/5_route: $(FLOW_DIR)/scripts/fill.tcl
 $(STAMPS)/6_final: $(FLOW_DIR)/scripts/finish.tcl $(CORNERS_TCL)
 $(STAMPS)/6_final_gds: $(FLOW_DIR)/scripts/stream.py

@@ -147,11 +147,18 @@ if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 
   file delete $drc_report
   detailed_route -output_drc $drc_report -verbose 1
 }
+set markers [route_markers $drc_report]
+
+# The router's checker on the whole level, where the level asks for it (ROUTE_CHECK)
+set checker "not run"
+if {$::env(ROUTE_CHECK)} {
+  source $::env(FLOW_DIR)/scripts/route_check.tcl
+  set checker [route_check_repair eco $reports/5_3_eco_check.rpt 1]
+}
 check_antennas -report_file $reports/5_3_eco_antenna.txt
 
-set markers [route_markers $drc_report]
 set drc_out [open $reports/5_3_eco_drc_count.txt w]
-puts $drc_out "eco cells [llength $changed] nets [dict size $rerouted] router violations $markers"
+puts $drc_out "eco cells [llength $changed] nets [dict size $rerouted] router violations $markers checker markers $checker"
 close $drc_out
 
 write_db $::env(BUILD_DIR)/5_3_eco.odb
