@@ -210,7 +210,7 @@ for {set attempt 1} {1} {incr attempt} {
 
 # The router's checker on the whole level, where the level asks for it (ROUTE_CHECK)
 set checker "not run"
-if {$::env(ROUTE_CHECK)} {
+if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK)} {
   source $::env(FLOW_DIR)/scripts/route_check.tcl
   set checker [route_check_repair "eco round $round" $reports/round${round}_check.rpt 1]
 }

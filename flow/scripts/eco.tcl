@@ -151,7 +151,7 @@ set markers [route_markers $drc_report]
 
 # The router's checker on the whole level, where the level asks for it (ROUTE_CHECK)
 set checker "not run"
-if {$::env(ROUTE_CHECK)} {
+if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK)} {
   source $::env(FLOW_DIR)/scripts/route_check.tcl
   set checker [route_check_repair eco $reports/5_3_eco_check.rpt 1]
 }
