@@ -108,7 +108,7 @@ A budget is the part of the period that belongs to the neighbour: its clock to o
 for an input, or its wire and setup for an output. It counts from the mean clock arrival at the
 block's port registers, so the chip's tree must deliver ``clk`` and ``hclk`` to the neighbours'
 flops at the same time as to those registers. The timing views include the block's own insertion
-delay in their arcs (a mean of 378 ps at SS on ``clk``, R14). The minimum delay is 0 on every port, and in
+delay in their arcs (a mean of 378 ps at SS on ``clk``, R14 and R16). The minimum delay is 0 on every port, and in
 ``shift`` every port has half of the 10 ns scan period on each side.
 
 =================================  ===============  ===============  ==========
@@ -124,8 +124,9 @@ Ports                              base (960 MHz)   ECO (1.0 GHz)    Clock
 ``rst_n`` is asynchronous and reaches only the first flop of the core reset synchronizer. Its
 wire is bounded to one core period and it has no hold check.
 
-The port registers lie within 29.5 ps of their mean at SS and 17.2 ps at FF (R14), inside the
-specification's 30 ps, which a chip-level budget can assume.
+The port registers lie within 14.1 ps of their mean at SS and 11.2 ps at FF in the base
+revision (R16), inside the specification's 30 ps, which a chip-level budget can assume. The ECO
+revision keeps the base's tree; its figures are in R16 as well.
 
 
 Resets
@@ -179,9 +180,9 @@ that its own drop to the M7 straps fits the chip's share.
 =======================  ================================  ======
 Figure                   Value                             Run
 =======================  ================================  ======
-Bank static drop         0.67% (estimate)                  R13
-Top static drop          0.88% (estimate)                  R14
-Workload power, TT       42.1 mW a bank, 211.4 mW the      R14
+Bank static drop         0.67% (estimate)                  R16
+Top static drop          0.88% (estimate)                  R16
+Workload power, TT       42.1 mW a bank, 211.4 mW the      R16
                          block with its banks (estimate)
 =======================  ================================  ======
 
@@ -250,12 +251,12 @@ power (1.5 to 4 mW), so they are estimates too.
 ==============================================  ==============================  ======
 Figure (base revision, 960 MHz)                 Value                           Run
 ==============================================  ==============================  ======
-Bank setup at SS, hold at FF (sign-off)         +151.1 ps, +8.0 ps (estimate)   R14
-Top setup at SS, hold at FF (sign-off)          +41.8 ps, +8.0 ps (estimate)    R14
-Flat timing, setup at SS, hold at FF            +32.9 ps, +8.0 ps (estimate)    R14
+Bank setup at SS, hold at FF (sign-off)         +151.1 ps, +8.0 ps (estimate)   R16
+Top setup at SS, hold at FF (sign-off)          +44.1 ps, +7.6 ps (estimate)    R16
+Flat timing, setup at SS, hold at FF            +35.3 ps, +7.6 ps (estimate)    R16
 ==============================================  ==============================  ======
 
-The base revision is signed off at both levels on the clean run of R14. The ECO revision's bank
-is signed off at 1.0 GHz (setup +109.4 ps at SS, hold +8.0 ps at FF, R15). The ECO revision's
-top has one round of one added cell, timed at 1.0 GHz with setup +20.4 ps and hold +8.3 ps, and
-is not signed off yet.
+Both revisions are signed off at both levels, with ``--release``, in the release run of R16
+(release 1.0, commit ``9a73f82``). ECO revision at 1.0 GHz: the bank setup +109.4 ps at SS and
+hold +8.0 ps at FF (one round, no edit), the top setup +22.7 ps and hold +7.9 ps (one round, two
+added buffers), flat timing +13.7 ps and +7.9 ps, all estimates in the sense above.

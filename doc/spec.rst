@@ -711,6 +711,9 @@ eight cycles in a row. The code lies under ``ifndef SYNTHESIS``, and the synthes
 both levels are the same, byte for byte, as before it (R13).
 
 The base netlist is frozen at commit ``e5d6200``, whose clean ``make signoff`` run built both
-levels and passed every own script (R14). Its netlists and layouts are the base revision and the
-start of the 1.0 GHz ECO revision. From here on the base's scripts stay as they are, so that
-``make`` rebuilds those databases exactly.
+levels and passed every own script (R14). The synthesized netlists have not changed since. Two
+later changes of the flow changed the top's layout and not its logic: a clock buffer of its own
+for one early port register, and the router's checker after the top's routed repair (R16). The
+base revision is therefore the layout of the release run at commit ``9a73f82`` (R16), which is
+also the start of the 1.0 GHz ECO revision. From here on the base's scripts stay as they are,
+so that ``make`` rebuilds those databases exactly.

@@ -179,6 +179,46 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0
      - 2,071 (13,570 cells)
      - R15
+   * - release run, bank
+     - fcu_bank
+     - GDS, full sign-off with --release (PASS)
+     - 0 (worst +151.1)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 3,512 (24,289 cells)
+     - R16
+   * - release run, top
+     - fcu
+     - GDS, full sign-off with --release (PASS)
+     - 0 (worst +44.1)
+     - 0
+     - +7.6 at FF
+     - 0
+     - 0
+     - 2,071 (13,768 cells)
+     - R16
+   * - release run, ECO bank round 1 at 1.0 GHz, no edit
+     - fcu_bank
+     - GDS, full sign-off with --release (PASS)
+     - 0 (worst +109.4)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 3,512 (24,289 cells)
+     - R16
+   * - release run, ECO top round 1 at 1.0 GHz, two added buffers
+     - fcu
+     - GDS, full sign-off with --release (PASS)
+     - 0 (worst +22.7)
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0
+     - 2,071 (13,770 cells)
+     - R16
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation

@@ -10,33 +10,39 @@ block placed four times. The design has 29 SRAM macros.
 
 ![Placed fcu](doc/images/fcu_place.png)
 
-The picture shows the placed top of the clean sign-off run (R14): the four banks, drawn from
-their abstracts, in the corners, the resolved-tile buffers at the north end of the column, the
-quad FIFO above the south strip, and the AHB port buffers and repeaters in the channel between
-banks 0 and 2. It is made by `flow/scripts/layout_image.py`.
+The picture shows the placed top of the release run (R16), whose placement equals that of R14
+byte for byte: the four banks, drawn from their abstracts, in the corners, the resolved-tile
+buffers at the north end of the column, the quad FIFO above the south strip, and the AHB port
+buffers and repeaters in the channel between banks 0 and 2. It is made by
+`flow/scripts/layout_image.py` from the placed DEF; on the final DEF the fill covers every row.
 
-## Status
+## Release 1.0
 
-The base revision at 960 MHz is signed off at both levels.
+Release 1.0 is the design built from commit `9a73f82`. One `make signoff THREADS=12
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with an empty build folder,
+built both levels, signed off both revisions at every level with `--release`, and ran every
+own script (R16). The commits after it add the run's record, the figures of this page and the
+documents, and change no input of the build.
 
-One `make signoff` from a clean checkout at commit `e5d6200` with an empty build folder built both
-levels to GDS and passed every own script (R14). `fcu_bank` gave SIGNOFF PASS there, and again
-with `--release`. `fcu` passed every design check there but ended SIGNOFF FAIL on two items of
-bookkeeping: a pending row for `gatesim`, which no longer failed, and the recorded cell area,
-which the hold-buffer work had moved by 2.7%. With the row removed and the figures recorded
-(commits `6e2d0e7` and `55c3ff3`, scripts unchanged), the top's sign-off on the same build
-gives SIGNOFF PASS with `--release` (30 checks, every figure within the record). A full
-`make signoff` at the latest commit has not been run.
+| Revision | Level | Verdict (`--release`) | Setup at SS | Hold at FF | Run |
+|---|---|---|---|---|---|
+| base, 960 MHz | `fcu_bank` | SIGNOFF PASS, 29 checks | +151.1 ps | +8.0 ps | R16 |
+| base, 960 MHz | `fcu` | SIGNOFF PASS, 30 checks | +44.1 ps | +7.6 ps | R16 |
+| ECO, 1.0 GHz | `fcu_bank_eco` | SIGNOFF PASS, 30 checks | +109.4 ps | +8.0 ps | R16 |
+| ECO, 1.0 GHz | `fcu_eco` | SIGNOFF PASS, 31 checks | +22.7 ps | +7.9 ps | R16 |
 
-The ECO revision at 1.0 GHz ran inside the same clean run (R15). Its bank, one round with no
-edit, gives SIGNOFF PASS at 1.0 GHz. Its top, one round that added one cell (0.01%), passed 29
-sign-off checks and failed `frozen` and `record`: the frozen start was the base's DEF, from
-which the check read the top's core as the extent of its rows, and the top had no recorded
-figures. The start is now the base database (commit `1ffd1fb`), with which `frozen` passes on
-the same round. `signoff run signoff/fcu_eco.toml --record` on that round then gave SIGNOFF PASS at 1.0 GHz (30 checks, setup +20.4 ps at SS, hold +8.3 ps at FF) and wrote its figures. The ECO top's port registers lie 30.2 ps from their mean at SS,
-over the specification's 30 ps by 0.2 ps on the frozen tree, which stands in `signoff/pending`.
-Flat timing of the ECO netlists at 1.0 GHz passes in both modes (setup +12.1 ps at SS, hold
-+8.0 ps at FF). No release has been named.
+Every own script passed in the same run: the own checks of both levels and both revisions
+(SLVT share, utilization and channels, skew and insertion, port-register spread, boundary
+balance, pin order), their negative cases, the four-state reset simulation, scan shift through
+every chain, flat timing of both revisions at SS and FF in `func` and `shift`, and the ECO
+revision's change count and grid comparison. Each ECO round is within the 3% budget: the bank's
+round changed nothing and the top's added two buffers (R16). The records that `record` compared
+against are those of R14 and R15, and every figure lay within the check's bounds.
+
+The hand-off views of both revisions are being built from the same clean checkout with
+`make handoff` and `make handoff REVISION=eco`; R16 says whether they were.
+
+What is open is listed under Open items below.
 
 ## RTL and netlist freeze
 
@@ -46,9 +52,12 @@ specification, section Outline at RTL freeze. One RTL change followed, at `cdef1
 gate-level arming of the simulation checks. It lies under `ifndef SYNTHESIS`, and the
 synthesized netlists of both levels did not change (R13).
 
-The base netlist is frozen at commit `e5d6200`: the netlists, layouts and flow scripts of that
-clean run are those of the base revision and the start of the ECO revision. Later commits
-change records, documents and the sign-off bookkeeping only.
+The base netlist is frozen at commit `e5d6200` (R14), and the synthesized netlists have not
+changed since. Two later flow changes moved the top's layout and not its logic (R16): an early
+port register got a clock buffer of its own, which took the port registers' spread from 29.5 ps
+to 14.1 ps at SS, and the top's routed repair now ends with the router's checker, which removed
+a corner spacing that sign-off's `routing` and `drc` had found on a scratch build. The base
+revision is the layout of the release run at `9a73f82`, and the ECO revision starts from it.
 
 ## Targets and results
 
@@ -59,27 +68,50 @@ SRAM, and power and IR drop, rest on the SRAMs' typical-only views and are estim
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +151.1 ps, hold +8.0 ps; top: setup +41.8 ps, hold +8.0 ps (`slack` passes at both levels) | R14 |
-| Core clock, ECO revision | 1.0 GHz | bank: setup +109.4 ps, hold +8.0 ps (SIGNOFF PASS); top: setup +20.4 ps, hold +8.3 ps in its round's timing, `slack` passing in its sign-off | R15 |
-| Flat timing across the hierarchy | no negative slack | 960 MHz: setup +32.9 ps at SS, hold +8.0 ps at FF; 1.0 GHz (ECO netlists): +12.1 ps and +8.0 ps; both modes | R14, R15 |
-| Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03, both sign-off runs |
-| Testbench | every run passes on the RTL and the netlists | every run at both levels, RTL and gate level, and the bank bench's nine runs | R14 |
-| Mutants | 26 of 30, 14 of 20 in control logic | bank 29 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | R11, R14 |
+| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +151.1 ps, hold +8.0 ps; top: setup +44.1 ps, hold +7.6 ps | R16 |
+| Core clock, ECO revision | 1.0 GHz | bank: setup +109.4 ps, hold +8.0 ps (one round, no edit); top: setup +22.7 ps, hold +7.9 ps (one round, two added buffers, 0.01% of the base instances) | R16 |
+| Flat timing across the hierarchy | no negative slack | 960 MHz: setup +35.3 ps at SS, hold +7.6 ps at FF; 1.0 GHz (ECO netlists): setup +13.7 ps at SS, hold +7.9 ps at FF; both modes | R16 |
+| Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03, every sign-off run |
+| Testbench | every run passes on the RTL and the netlists | every run at both levels, RTL and gate level | R16 |
+| Mutants | 26 of 30, 14 of 20 in control logic | bank 29 of 30 and 18 of 20 with the bank bench, 28 of 30 and 17 of 20 at a release, which counts the top bench alone; top 29 of 30 and 20 of 20 | R14, R16 |
 | Coverage | 90% of lines and branches | 100% at both levels, in CI | `signoff run --only coverage` |
-| Bank size | about 21,000 placed cells | 21,199 synthesized, 24,289 placed with 1,105 hold buffers | R14 |
-| Top size | about 10,000 placed cells | 10,695 synthesized, 13,766 placed with 815 hold buffers; 95,481 cells over all levels | R14 |
-| SLVT share | at most 35% of cells per level | bank 0.1%, top 0.4% | R14 (`make check-final`) |
+| Bank size | about 21,000 placed cells | 21,199 synthesized, 24,289 placed with 1,105 hold buffers | R16 |
+| Top size | about 10,000 placed cells | 10,695 synthesized, 13,768 placed with 815 hold buffers; 95,481 cells over all levels | R16 |
+| SLVT share | at most 35% of cells per level | bank 0.1%, top 0.4% | R16 (`make check-final`) |
 | Bank start utilization | 52% | 52% with taps (51.3% before) | R09 |
 | Channels | at most 12 um | 10.80 um between north and south banks, 9.94 um beside the column | `make check-final` |
 | Outline | about 1.6:1 | 369.792 x 231.120 um (1.600) | R10 |
-| Clock skew at port registers | within 30 ps of their mean | bank 12.5 ps; top 29.5 ps at SS, 17.2 ps at FF; ECO top 30.2 ps at SS, failing (pending) | R14, R15 |
-| Boundary registers against the banks' registers | balanced (our bound: 30 ps) | flat: banks 2.7 to 19.7 ps later at SS, 9.6 to 21.6 ps at FF | R14 |
-| Static IR drop | 2.5% in all, 1.25% per level | bank 0.67%, top 0.88% | R14 |
-| DRC, LVS | clean | 0 DRC and LVS passing at both levels | R14 |
-| Sign-off | SIGNOFF PASS at every level | base: `fcu_bank` PASS (also `--release`), `fcu` PASS with `--release` once recorded (FAIL in the clean run on a stale pending row and the record only); ECO: `fcu_bank_eco` PASS; `fcu_eco` FAIL in the clean run on `frozen` (DEF start) and `record` only, PASS at 1.0 GHz once the start is the base database and the figures recorded | R14, R15 |
+| Clock skew at port registers | within 30 ps of their mean | bank 12.5 ps; top 14.1 ps at SS, 11.2 ps at FF; ECO top 14.0 ps at SS, 11.4 ps at FF | R16 |
+| Boundary registers against the banks' registers | balanced (our bound: 30 ps) | flat: banks 2.1 to 19.3 ps later at SS, 9.1 to 21.3 ps at FF | R16 |
+| Static IR drop | 2.5% in all, 1.25% per level | bank 0.67%, top 0.88% | R16 |
+| DRC, LVS | clean | 0 DRC and LVS passing at both levels and both revisions | R16 |
+| Sign-off | SIGNOFF PASS at every level | every level of both revisions, with `--release` | R16 |
 
 `BLEND_SAMPLES` is 4, the plan's value, because only 4 meets the locked throughput goal (R01).
 At 2 the bench passes and gives 367 quads per 1,000 cycles (`make bench-blend2`, R13).
+
+## Open items
+
+Nothing of the two revisions' sign-off is open, and `signoff/pending` is empty. These
+weaknesses are known and stay listed:
+
+- The own check of boundary balance reads the banks' insertion from their timing views, and at
+  SS it reads about 10 to 30 ps kinder than flat timing: bank 0's boundary registers read
+  9.5 ps ahead of the bank from the views and 19.3 ps ahead in flat timing (R16). Flat timing
+  is the truth, and it passes setup and hold in both revisions.
+- Most of the top's hold buffers sit on the port registers' D pins behind the fragment inputs
+  (504 of 815 in R13's breakdown); R13 gives the cause.
+- A release run counts the top bench alone, so the bank's mutant survivors 16 and 104, which
+  the bank bench catches (R11), survive there: the bank reads 28 of 30 and 17 of 20 at a
+  release, still above the bars. Survivors 12, 92 and 96 cannot be caught at the bank's ports
+  (R11), and the top's survivor 5 cannot be caught through the top (R11).
+- The router's checker after the top's routed repair leaves markers that sign-off's `routing`
+  and `drc` pass (64 in R16), and the router leaves 18 on the clock trunk's own double-spacing
+  rule. The count is a report, not a bar; sign-off judges the layout.
+- The ECO top's round added two cells, but its route moved the wires of 5,240 nets, as the
+  router moves neighbours and trunks; `frozen` passes, and sign-off times the routed result.
+- Every figure on a path through an SRAM, and power and IR drop, rest on typical-only SRAM
+  views and are estimates (`doc/integration.rst`, Estimates and open items).
 
 ## Own checks
 
@@ -124,7 +156,7 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/p
 | Command | What it does |
 |---|---|
 | `make test` | the test command that CI runs: model tests, four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through scan stitching with the floorplan checks and their negative cases, and `signoff run --early` at both levels |
-| `make signoff` | the whole rebuild of both levels to GDS, both sign-off runs and every own check with its negative cases, then the ECO revision's rounds, sign-off runs and checks; fails at the end if any step failed (`build/signoff/status.txt`) |
+| `make signoff` (`SIGNOFF_FLAGS=--release` for a release run) | the whole rebuild of both levels to GDS, both sign-off runs and every own check with its negative cases, then the ECO revision's rounds, sign-off runs and checks; fails at the end if any step failed (`build/signoff/status.txt`) |
 | `make LEVEL=fcu_bank gds views` | the bank to GDS and its abstract and timing views, one corner a session |
 | `make LEVEL=fcu gds` | the top to GDS on the bank's views |
 | `make LEVEL=... check-final` | the own checks of a finished level |
@@ -138,6 +170,6 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/p
 The flow's stages are synthesis, floorplan, global placement, scan stitching, placement, clock
 tree, global route, detailed route, a repair on the routed and extracted level that routes its
 changes again, fill, the final database and the GDS. A stage reruns when the content of its
-inputs changes. On 12 threads, in the clean run of R14,
-the bank took about 37 minutes to GDS and the top about 48, and the whole `make signoff` with
-the ECO revision about three hours. `build/` is never committed.
+inputs changes. On 12 threads, in the release run of R16, the bank took about 34 minutes to GDS
+and the top about 54 minutes with the router's checker, and the whole `make signoff` with the ECO revision about three hours and 17 minutes.
+`build/` is never committed.
