@@ -227,6 +227,25 @@ Both modes give the same hold at FF; shift setup is 4.5 ns at the bank and 0.47 
 Records and hand-off
 --------------------
 
-``signoff run --record`` on the top's two configurations and ``make handoff`` for both
-revisions were started on this build after the run; their results follow when they end.
+After the run, ``make handoff THREADS=6`` and ``make handoff REVISION=eco THREADS=6`` ran in
+the same clean checkout, on the run's databases, and ended without error in about five minutes
+each. Each manifest lists 26 files with their sha256, the two source databases and the commit::
+
+   revision base
+   commit 9a73f82f13ec0d58eaae5f5f7ac6c9fb298e6865
+   database 569423d7...  build/fcu_bank/6_final.odb
+   database f463e620...  build/fcu/6_final.odb
+
+   revision eco
+   commit 9a73f82f13ec0d58eaae5f5f7ac6c9fb298e6865
+   database 9b213d90...  build/eco/fcu_bank/6_final.odb
+   database 8f951717...  build/eco/fcu/6_final.odb
+
+The bank's three timing views, each written in a session of its own, give its clock tree's
+latest path as 218.7 ps at SS, 169.8 ps at TT and 141.3 ps at FF, so the fast view carries the
+fast corner's delays.
+
+``signoff run --record`` on the top's two configurations (``fcu`` and ``fcu_eco``) was started
+on the same build after the run, to renew their records in ``runs/signoff.csv``; the release run
+itself compared against the records of R14 and R15.
 

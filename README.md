@@ -39,8 +39,8 @@ revision's change count and grid comparison. Each ECO round is within the 3% bud
 round changed nothing and the top's added two buffers (R16). The records that `record` compared
 against are those of R14 and R15, and every figure lay within the check's bounds.
 
-The hand-off views of both revisions are being built from the same clean checkout with
-`make handoff` and `make handoff REVISION=eco`; R16 says whether they were.
+The hand-off views of both revisions were built in the same clean checkout from the run's
+databases with `make handoff` and `make handoff REVISION=eco`, each with its manifest (R16).
 
 What is open is listed under Open items below.
 
