@@ -245,7 +245,13 @@ The bank's three timing views, each written in a session of its own, give its cl
 latest path as 218.7 ps at SS, 169.8 ps at TT and 141.3 ps at FF, so the fast view carries the
 fast corner's delays.
 
-``signoff run --record`` on the top's two configurations (``fcu`` and ``fcu_eco``) was started
-on the same build after the run, to renew their records in ``runs/signoff.csv``; the release run
-itself compared against the records of R14 and R15.
+The release run compared against the records of R14 and R15. ``signoff run --record`` on the
+top's two configurations then ran on the same build, at ``-j 4`` each, and renewed their rows of
+``runs/signoff.csv``; the bank's two configurations came out as recorded, byte for byte::
+
+   SIGNOFF PASS fcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS fcu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``fcu``: setup 0.04406 ns, hold 0.007598 ns, 2,070.74 um2, 211.365 mW, 178,313 um of wire.
+``fcu_eco``: setup 0.022689 ns, hold 0.007908 ns, 2,070.88 um2, 217.392 mW, 178,322 um.
 

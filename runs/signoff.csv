@@ -1,18 +1,18 @@
 name,figure,value
 fcu,bench_quads_per_kcycle,486
-fcu,cell_area_um2,2070.49
+fcu,cell_area_um2,2070.74
 fcu,core_area_um2,82889
 fcu,die_area_um2,85466.3
 fcu,excepted_endpoints,824
 fcu,exceptions,14
-fcu,hold_slack_ns,0.008013
+fcu,hold_slack_ns,0.007598
 fcu,max_delays_ns,1.04167
 fcu,period_ns,1.04167
-fcu,power_mw,211.36
-fcu,setup_slack_ns,0.041768
+fcu,power_mw,211.365
+fcu,setup_slack_ns,0.04406
 fcu,synth_cells,10695
 fcu,timed_endpoints,12440
-fcu,wire_length_um,178333
+fcu,wire_length_um,178313
 fcu_bank,bench_quads_per_kcycle,486
 fcu_bank,cell_area_um2,3511.91
 fcu_bank,core_area_um2,12177.2
@@ -40,16 +40,16 @@ fcu_bank_eco,synth_cells,21199
 fcu_bank_eco,timed_endpoints,15660
 fcu_bank_eco,wire_length_um,151817
 fcu_eco,bench_quads_per_kcycle,486
-fcu_eco,cell_area_um2,2070.56
+fcu_eco,cell_area_um2,2070.88
 fcu_eco,core_area_um2,82889
 fcu_eco,die_area_um2,85466.3
 fcu_eco,excepted_endpoints,824
 fcu_eco,exceptions,14
-fcu_eco,hold_slack_ns,0.008262
+fcu_eco,hold_slack_ns,0.007908
 fcu_eco,max_delays_ns,1
 fcu_eco,period_ns,1
-fcu_eco,power_mw,217.389
-fcu_eco,setup_slack_ns,0.020378
+fcu_eco,power_mw,217.392
+fcu_eco,setup_slack_ns,0.022689
 fcu_eco,synth_cells,10695
 fcu_eco,timed_endpoints,12440
-fcu_eco,wire_length_um,178337
+fcu_eco,wire_length_um,178322

@@ -37,7 +37,8 @@ balance, pin order), their negative cases, the four-state reset simulation, scan
 every chain, flat timing of both revisions at SS and FF in `func` and `shift`, and the ECO
 revision's change count and grid comparison. Each ECO round is within the 3% budget: the bank's
 round changed nothing and the top's added two buffers (R16). The records that `record` compared
-against are those of R14 and R15, and every figure lay within the check's bounds.
+against are those of R14 and R15, and every figure lay within the check's bounds; `--record`
+runs of the two top configurations on the same build then renewed their rows (R16).
 
 The hand-off views of both revisions were built in the same clean checkout from the run's
 databases with `make handoff` and `make handoff REVISION=eco`, each with its manifest (R16).
