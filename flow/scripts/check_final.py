@@ -36,13 +36,6 @@ max_skew_share = 0.10
 # 50 ps, under 5% of the core period.
 max_insertion = 500.0
 
-# At a top, the mean arrival at the registers that face a bank against the mean arrival at
-# the bank's own registers (its clock pin plus its insertion). Each side of a boundary path
-# has half the period from its own mean, so an offset comes straight off one side, and at
-# FF off the hold margin of a flop, a short wire and a flop. We allow the port registers'
-# 30 ps.
-max_boundary_offset = 30.0
-
 corners = ("ss", "ff")
 
 parser = argparse.ArgumentParser()
@@ -288,6 +281,9 @@ if report is not None:
 # (min_clock_tree_path and max_clock_tree_path); we take their mid point as the mean. The
 # bank's own clock report would count the BUFx4 that its SDC puts on clk (23 ps at SS), a
 # driver that at the top is the buffer beside the pin, already in the pin's arrival.
+# The boundary offset from these views is only the tree stage's estimate, about 10 ps kinder
+# than flat timing at SS, so we print it and leave the 30 ps bound to flat timing
+# (tests/flat/run.sh), which times both sides on one tree.
 def read_insertion(path):
     try:
         text = open(path).read()
@@ -330,10 +326,10 @@ if banks and report is not None:
                     missing = "boundary registers" if facing is None else "clock pin arrival"
                     check(False, f"{bank} {clock} {corner}: {missing} listed in {clocks_path}")
                     continue
-                offset = facing["mean"] - (arrival + inside["mean"])
-                check(abs(offset) <= max_boundary_offset,
-                      f"{bank} {clock} {corner} boundary registers {facing['mean']:.1f} ps against the bank's "
-                      f"{arrival:.1f} + {inside['mean']:.1f} ps, {offset:+.1f} ps, at most {max_boundary_offset:.0f} apart")
+                offset = arrival + inside["mean"] - facing["mean"]
+                print(f"note: {bank} {clock} {corner} boundary estimate from the views: bank's registers "
+                      f"{arrival:.1f} + {inside['mean']:.1f} ps against boundary registers {facing['mean']:.1f} ps, "
+                      f"bank {offset:+.1f} ps, not judged")
                 low = min(low, arrival + inside["min"])
                 high = max(high, arrival + inside["max"])
             check(high - low <= max_skew_share * periods[clock] and high <= max_insertion,

@@ -18,20 +18,30 @@ sessions="${FLAT_SESSIONS:-SS:func FF:func SS:shift FF:shift}"
 parallel="${FLAT_PARALLEL:-2}"
 threads="${FLAT_THREADS:-2}"
 time_limit="${FLAT_TIMEOUT:-1800}"
+# 1: no session runs, and the verdicts judge the reports already in the folder
+verdicts_only="${FLAT_VERDICTS_ONLY:-0}"
 
-if [ -z "${FLOW_HOME:-}" ]; then
-  echo "flat: FLOW_HOME is not set"
-  exit 1
-fi
-for input in "$top_netlist" "$top_spef" "$bank_netlist" "$bank_spef"; do
-  if [ ! -r "$input" ]; then
-    echo "flat: cannot read $input"
+if [ "$verdicts_only" = 1 ]; then
+  if [ "$negative" -eq 1 ] || [ ! -d "$out" ]; then
+    echo "flat: FLAT_VERDICTS_ONLY needs the folder of an earlier run, not $out"
     exit 1
   fi
-done
+else
+  if [ -z "${FLOW_HOME:-}" ]; then
+    echo "flat: FLOW_HOME is not set"
+    exit 1
+  fi
+  for input in "$top_netlist" "$top_spef" "$bank_netlist" "$bank_spef"; do
+    if [ ! -r "$input" ]; then
+      echo "flat: cannot read $input"
+      exit 1
+    fi
+  done
+fi
 
 # Negative cases
-# Each case spoils one real input, runs one session on it and must fail for its own reason.
+# Each case spoils one real input, runs one session on it, or judges a spoiled copy of the
+# baseline's reports, and must fail for its own reason.
 if [ "$negative" -eq 1 ]; then
   work="$out/negative"
   rm -rf "$work"
@@ -92,6 +102,30 @@ if [ "$negative" -eq 1 ]; then
   check_case heavy_net setup FLAT_BANK_SPEF="$work/bank_heavy_net.spef"
   check_case truncated_spef annotation FLAT_BANK_SPEF="$work/bank_truncated.spef"
   check_case missing_bank link FLAT_TOP_NETLIST="$work/top_without_bank3.v"
+
+  # Baseline reports with u_bank1's facing registers 40 ps further from the bank's, judged
+  # without a session
+  mkdir -p "$work/boundary"
+  cp "$work"/baseline/flat_SS_func.* "$work/boundary/" 2> /dev/null
+  if awk '
+    /^u_bank1 +bank registers / && NF == 16 && !done {
+      shift = ($15 >= 0) ? -40 : 40
+      facing = $12 + shift
+      printf "%-8s bank registers %5d mean %6.1f ps  facing registers %4d mean %6.1f ps  bank %+.1f ps\n", \
+        $1, $4, $6, $10, facing, $15 - shift
+      print "u_bank1 facing registers " $12 " to " sprintf("%.1f", facing) " ps" > "/dev/stderr"
+      done = 1
+      next
+    }
+    { print }
+    END { exit !done }
+  ' "$work/baseline/flat_SS_func.rpt" > "$work/boundary/flat_SS_func.rpt" 2> "$work/boundary.txt"; then
+    echo "flat: boundary $(cat "$work/boundary.txt")"
+    check_case boundary boundary FLAT_VERDICTS_ONLY=1
+  else
+    echo "flat: negative case boundary: no u_bank1 line in $work/baseline/flat_SS_func.rpt to move"
+    status=1
+  fi
   if [ "$status" -ne 0 ]; then
     echo "flat: NEGATIVE FAIL"
     exit 1
@@ -115,16 +149,18 @@ run_session() {
 }
 
 # Sessions, a few at a time
-running=0
-for session in $sessions; do
-  run_session "${session%%:*}" "${session##*:}" &
-  running=$((running + 1))
-  if [ "$running" -ge "$parallel" ]; then
-    wait -n
-    running=$((running - 1))
-  fi
-done
-wait
+if [ "$verdicts_only" != 1 ]; then
+  running=0
+  for session in $sessions; do
+    run_session "${session%%:*}" "${session##*:}" &
+    running=$((running + 1))
+    if [ "$running" -ge "$parallel" ]; then
+      wait -n
+      running=$((running - 1))
+    fi
+  done
+  wait
+fi
 
 # Verdicts
 keys="setup_wns setup_tns hold_wns hold_tns setup_failing hold_failing crossing_setup crossing_hold paths
@@ -136,6 +172,67 @@ failures=0
 fail() {
   echo "FAIL $1: $2"
   failures=$((failures + 1))
+}
+
+# Boundary balance
+# At each bank, the mean clock arrival at the bank's registers against the mean at the top's
+# registers that face it, both on clk, from the func session's report. Each side of a
+# boundary path has half the period from its own mean, so an offset comes straight off one
+# side, and at FF off the hold margin of a flop, a short wire and a flop. We allow the port
+# registers' 30 ps. The top's own check can only estimate this from the banks' views.
+max_boundary_offset=30
+banks="u_bank0 u_bank1 u_bank2 u_bank3"
+boundary_rows=()
+judge_boundary() {
+  local corner="$1" label="$2" report="$3"
+  local header="Clock arrival at the bank boundaries, $corner"
+  local pattern='^(u_bank[0-9]+) +bank registers +([0-9]+) mean +(-?[0-9]+\.[0-9]) ps +facing registers +([0-9]+) mean +(-?[0-9]+\.[0-9]) ps +bank +([-+][0-9]+\.[0-9]) ps$'
+  if [ ! -r "$report" ]; then
+    fail "$label" "boundary: cannot read $report"
+    return
+  fi
+  local headers
+  headers=$(grep -cxF -- "$header" "$report")
+  if [ "$headers" -ne 1 ]; then
+    fail "$label" "boundary: expected one '$header' in $report, found $headers"
+    return
+  fi
+  local -A seen=()
+  local line bank inside facing offset difference
+  while IFS= read -r line; do
+    if [[ ! "$line" =~ $pattern ]]; then
+      fail "$label" "boundary: cannot read '$line' in $report"
+      continue
+    fi
+    bank="${BASH_REMATCH[1]}"
+    inside="${BASH_REMATCH[3]}"
+    facing="${BASH_REMATCH[5]}"
+    offset="${BASH_REMATCH[6]}"
+    if [ -n "${seen[$bank]:-}" ]; then
+      fail "$label" "boundary: $bank listed twice in $report"
+      continue
+    fi
+    seen[$bank]=1
+    if [ "${BASH_REMATCH[2]}" -eq 0 ] || [ "${BASH_REMATCH[4]}" -eq 0 ]; then
+      fail "$label" "boundary: $bank has no registers on one side in $report"
+      continue
+    fi
+    # The offset comes from the unrounded means, so it may differ from theirs by 0.1 ps.
+    difference=$(awk -v inside="$inside" -v facing="$facing" 'BEGIN { printf "%+.1f", inside - facing }')
+    if ! awk -v offset="$offset" -v difference="$difference" 'BEGIN { exit !(offset - difference < 0.15 && difference - offset < 0.15) }'; then
+      fail "$label" "boundary: $bank offset $offset ps is not the means' difference $difference ps in $report"
+      continue
+    fi
+    if ! awk -v offset="$offset" -v limit="$max_boundary_offset" 'BEGIN { exit !(offset + 0 <= limit && -offset <= limit) }'; then
+      fail "$label" "boundary: $bank registers $inside ps against facing registers $facing ps, bank $offset ps, at most $max_boundary_offset apart"
+    fi
+    boundary_rows+=("$(printf '%-8s %-6s %9s %11s %8s' "$bank" "$corner" "$inside" "$facing" "$offset")")
+  done < <(sed -n "/^$header\$/,/^\$/p" "$report" | sed '1d;/^$/d')
+  for bank in $banks; do
+    if [ -z "${seen[$bank]:-}" ]; then
+      fail "$label" "boundary: no line for $bank in $report"
+    fi
+  done
 }
 
 rows=()
@@ -157,6 +254,9 @@ for session in $sessions; do
       *) fail "$label" "session ended with status $code: $cause" ;;
     esac
     continue
+  fi
+  if [ "$mode" = func ]; then
+    judge_boundary "$corner" "$label" "$tag.rpt"
   fi
   lines=$(grep -c "^flat_timing $corner $mode " "$tag.log")
   if [ "$lines" -ne 1 ]; then
@@ -214,6 +314,14 @@ for row in "${rows[@]}"; do
   echo "$row"
 done
 echo "(slack in ps; crossing counts the worst 10 setup and hold paths that cross a bank boundary)"
+if [ "${#boundary_rows[@]}" -gt 0 ]; then
+  echo
+  printf '%-8s %-6s %9s %11s %8s\n' bank corner registers facing offset
+  for row in "${boundary_rows[@]}"; do
+    echo "$row"
+  done
+  echo "(mean clk arrival in ps at the bank's registers and at the top's registers that face them; offset at most $max_boundary_offset ps either way)"
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "flat: FAIL ($failures)"

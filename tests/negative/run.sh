@@ -255,7 +255,8 @@ else
 fi
 
 # Clock report: one register 120 ps later than the latest, then a port register 35 ps
-# from the mean, then at the top a bank's boundary registers 40 ps early.
+# from the mean. The top's boundary balance is judged by flat timing, whose negative cases
+# hold its bad copy (make flat-timing-negative).
 number='[0-9]+\.[0-9]'
 if line="$(grep -E "^clk +ss +registers" "$reports/6_final_clocks.txt" 2>/dev/null)"; then
   read -r low high < <(echo "$line" | sed -E 's/.*min +([0-9.]+) mean +[0-9.]+ max +([0-9.]+).*/\1 \2/')
@@ -272,17 +273,6 @@ if edit_clocks port_spread "^(clk +ss +port registers.*furthest from the clock's
   expect_fail port_spread "FAIL clk ss port registers" check_final "$final_db" --clocks "$work/port_spread.clocks.txt"
 else
   cannot_build port_spread
-fi
-if [ "$level" = fcu ]; then
-  if line="$(grep -E "^clk +ss +boundary registers of u_bank1 " "$reports/6_final_clocks.txt" 2>/dev/null)"; then
-    early="$(echo "$line" | sed -E 's/.* mean +([0-9.]+) .*/\1/' | awk '{ printf "%6.1f", $1 - 40 }')"
-  fi
-  if [ -n "${early:-}" ] && edit_clocks boundary "^(clk +ss +boundary registers of u_bank1 +[0-9]+ +mean) +$number " "\\1 $early "; then
-    expect_fail boundary "FAIL u_bank1 clk ss boundary registers" check_final "$final_db" --clocks "$work/boundary.clocks.txt"
-  else
-    [ -f "$work/boundary.build.log" ] || echo "edit: no boundary registers of u_bank1 in $reports/6_final_clocks.txt" > "$work/boundary.build.log"
-    cannot_build boundary
-  fi
 fi
 
 # Scan shift
