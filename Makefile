@@ -31,7 +31,7 @@ export DESIGN LEVEL THREADS BUILD_DIR FLOW_DIR LEVEL_DIR PLATFORM_DIR VIEW_STAGE
 export RTL_FILES MACROS SDC_FUNC SDC_SHIFT VT_LIST SYNTH_PERIOD
 export BLOCKS BLOCK_RTL_FILES BLOCK_MACROS BLOCK_VIEWS BOUNDARY_REGISTERS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL CORE_SIZE DIE_SIZE
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPARE_PITCH SPARE_CLOCKS SPARE_REACH
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
@@ -68,6 +68,7 @@ $(STAMPS)/2_3_macros: $(LEVEL_DIR)/floorplan.py $(LEVEL_DIR)/config.mk
 $(STAMPS)/2_4_pins: $(LEVEL_DIR)/pins.py
 $(STAMPS)/2_floorplan: $(FLOW_DIR)/scripts/floorplan.tcl $(LEVEL_DIR)/pdn.tcl $(PLATFORM_TCL)
 $(STAMPS)/3_1_global: $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(SDC_FUNC) $(PLATFORM_TCL)
+$(STAMPS)/3_1_spares: $(FLOW_DIR)/scripts/spares.py $(FLOW_DIR)/scripts/scan_stitch.py
 $(STAMPS)/3_2_scan: $(FLOW_DIR)/scripts/scan_stitch.py $(BLOCK_VIEW_FILES)
 $(STAMPS)/3_place: $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(SDC_FUNC) $(PLATFORM_TCL)
 $(STAMPS)/3_place_image: $(FLOW_DIR)/scripts/layout_image.py $(BLOCK_VIEW_FILES)
@@ -98,7 +99,11 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_4_pins.odb $(STAMPS)/2_floorplan
 $(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_floorplan.odb $(STAMPS)/3_1_global
 	$(OPENROAD) $(FLOW_DIR)/scripts/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log > /dev/null
 
-$(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/3_1_global.odb $(STAMPS)/3_2_scan
+# Spare cell groups, placed and fixed before the scan chains take their flops
+$(BUILD_DIR)/3_1_spares.odb: $(BUILD_DIR)/3_1_global.odb $(STAMPS)/3_1_spares
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/scripts/spares.py $< $@ 2>&1 | tee $(LOGS)/3_1_spares.log > /dev/null
+
+$(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/3_1_spares.odb $(STAMPS)/3_2_scan
 	$(OPENROAD_PYTHON) $(FLOW_DIR)/scripts/scan_stitch.py $< $@ 2>&1 | tee $(LOGS)/3_2_scan.log > /dev/null
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_2_scan.odb $(STAMPS)/3_place
@@ -187,6 +192,7 @@ scan-sim:
 
 check-final: $(BUILD_DIR)/6_final.odb
 	$(OPENROAD_PYTHON) $(FLOW_DIR)/scripts/check_final.py $< 2>&1 | tee $(LOGS)/check_final.log
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/scripts/check_spares.py $< --report $(REPORTS)/spares.txt 2>&1 | tee $(LOGS)/check_spares.log
 
 # Each own check once on a bad copy of a real input; the placed cases need only the
 # stitched database that CI builds.

@@ -207,6 +207,41 @@ bank 0 to 3     ``clk``   912 or 913 (R04)                          bank pins
 ==============  ========  ========================================  ===========
 
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels carry groups of spare cells for a fix after tapeout (specification, section Spare
+cells). Each group holds two inverters, two NAND2, two NOR2, an AOI21, OAI21, AOI22 and OAI22,
+an XOR2 and an XNOR2, a BUFx2 and a BUFx4, two scan flops and a low and a high tie cell, all
+LVT. Their names start with ``spare_``, and ``spares.txt`` in each level's reports lists the
+groups with their places and clocks (``runs/spares_fcu_bank.txt`` and ``runs/spares_fcu.txt``
+hold the listing of the release build).
+
+A metal-only fix is made on the level's final database, as follows:
+
+#. Synthesize the corrected RTL and compare it with the frozen netlist, register by register,
+   to find the cone that changed. No tool computes the patch, so the changed gates are mapped
+   onto spares of the nearest group by hand or by a script of the fix's own.
+#. In an OpenROAD session on a copy of ``6_final.odb``, with ``global_route
+   -start_incremental``, move each chosen spare input from its tie net to its logic net, hang
+   the spare's output on the load that the fix changes, and disconnect what the fix replaces.
+   A replaced gate stays where it is, with its inputs on a tie cell of the nearest group.
+#. Take the wires off every net whose pins changed (``odb::dbWire_destroy``), then
+   ``global_route -end_incremental`` and ``detailed_route``. Fill and tap cells stay as they are.
+#. Write the final products and run sign-off with a ``[frozen]`` section whose start is the
+   frozen database and whose ``keep`` is ``placement``, ``base_layers``, ``pins``,
+   ``pin_order``, ``outline`` and ``clock_tree``, with ``logic`` left free. ``base_layers``
+   then shows that no cell, fill or tap moved, and ``clock_tree`` that the tree is unchanged.
+   ``frozen`` reports ``nets_rerouted``, which should be close to the number of nets that the
+   fix changed.
+
+A spare flop already hangs on an ungated leaf of its clock (``clk``, or ``hclk`` in the groups
+near the register slave), with its scan enable and scan links in place. A fix that uses one
+moves its data input from the low tie to the new logic and takes its output from ``QN``, through
+a spare inverter where the true polarity is needed. The scan chains keep their order, so the
+chain listing of the hand-off stays valid.
+
+
 Hand-off views
 --------------
 

@@ -597,6 +597,51 @@ column and 10.80 um between the north and south banks.
   cell, macro and bank pin.
 
 
+Spare cells
+-----------
+
+Both levels carry groups of unused cells, so that a logic fix after tapeout can be made in the
+metal layers alone. Every group has the same mix of 18 cells in two abutting rows, about
+4.5 x 0.54 um, in the flavour that the level's flops use (LVT):
+
+=======================  =====  ===========================================================
+Cell                     Count  Fixes it serves
+=======================  =====  ===========================================================
+``INVx2``                2      an inverted condition, or a flop's true output from ``QN``
+``NAND2x1``, ``NOR2x1``  2, 2   a gated or widened condition, a changed enable
+``AOI21x1``, ``OAI21x1`` 1, 1   a decode term with one more literal
+``AOI22x1``, ``OAI22x1`` 1, 1   a select between two terms, a two-term decode
+``XOR2x1``, ``XNOR2x1``  1, 1   a conditional inversion, a compare bit
+``BUFx2``, ``BUFx4``     1, 1   a long fix wire, or a load moved off a critical net
+``SDFHx1``               2      one or two register bits, in the scan chains
+``TIELOx1``, ``TIEHIx1`` 1, 1   the group's own ties, and constants for a fix
+=======================  =====  ===========================================================
+
+A typical fix, such as one more term in a decode or an enable with one more condition, takes
+two to four gates of one group, and a missed register bit takes a flop and an inverter. The
+inputs of the first row and the flops' data inputs sit on the group's low tie, those of the
+second row on its high tie, and every output is open. Tie cells hold the inputs, never a rail,
+so a fix cuts one tie connection in metal and leaves the others as they are.
+
+The groups stand on a grid over the registers of each clock, one group near the centre of
+every grid cell that holds a register, so every register lies in the cell of a group on its
+own clock. The grid pitch is 22 x 22 um in the bank and 62 x 45 um at the top, whose logic
+lies thinly along the column, the south strip and the west channel. The bank's registers are
+within 25 um (Manhattan) of a group, and the top's within 65 um. At the top the register
+slave's registers on ``hclk`` get their own groups, whose flops run on ``hclk``.
+
+Spare flops take their clock from an ungated leaf of the tree of the logic around them, and
+the tree is built and balanced with them. Their scan enable is ``scan_en`` and they are
+stitched into the chains like every other flop, so manufacturing test covers them. The ECO
+revision and any later metal-only fix keep the tree as it is, so a spare flop that comes into
+use changes nothing of the tree.
+
+The groups are placed after global placement and fixed, before scan stitching and the tree.
+They are named ``spare_gNN_KIND`` and stay do-not-touch through every repair, routing and the
+ECO rounds. The flops are freed only where a tool must connect them: the tree builder hangs
+them on a leaf, and the repairs buffer ``scan_en`` and the scan links in front of them.
+
+
 Timing budgets
 --------------
 

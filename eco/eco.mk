@@ -141,6 +141,8 @@ $(ECO_VIEW_FILES) &: $(ECO_DIR)/6_final.odb $(ECO_STAMPS)/views
 # the base's own script; eco-negative shows the ECO's own checks failing on bad copies.
 eco-check: $(ECO_DIR)/6_final.odb
 	$(ECO_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/scripts/check_final.py $< 2>&1 | tee $(ECO_LOGS)/check_final.log
+	$(ECO_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/scripts/check_spares.py $< --placed $(REPORTS)/spares_placed.txt \
+	  --report $(ECO_DIR)/reports/spares.txt 2>&1 | tee $(ECO_LOGS)/check_spares.log
 	$(OPENROAD_PYTHON) eco/count_changes.py $(ECO_DIR)/0_base.odb $< 2>&1 | grep -v '^\[.* ORD-' | tee $(ECO_LOGS)/change_count.log
 	$(OPENROAD_PYTHON) eco/check_grid.py $(ECO_DIR)/0_base.odb $< 2>&1 | grep -v '^\[.* ORD-' | tee $(ECO_LOGS)/grid.log
 

@@ -42,3 +42,8 @@ MAX_ROUTING_LAYER = M7
 
 # Placement
 PLACE_DENSITY = 0.60
+# Spare groups on a grid over each clock's registers (x and y pitch, um)
+SPARE_PITCH = 62 45
+SPARE_CLOCKS = clk hclk
+# Farthest register from a group on its clock (um, Manhattan)
+SPARE_REACH = 65

@@ -28,3 +28,8 @@ MAX_ROUTING_LAYER = M6
 
 # Placement
 PLACE_DENSITY = 0.70
+# Spare groups on a grid over the registers (x and y pitch, um), flops on clk
+SPARE_PITCH = 22 22
+SPARE_CLOCKS = clk
+# Farthest register from a group on its clock (um, Manhattan)
+SPARE_REACH = 25

@@ -86,6 +86,16 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 # bank's registers and the boundary registers facing them are clocked together.
 set clock_buffers [lmap size {4 8 12} { format "BUFx%d_ASAP7_75t_%s" $size $vt }]
 estimate_parasitics -placement
+
+# Spare flops join the tree like any other sink. The tree builder cannot move a
+# do-not-touch flop onto a leaf (ODB-0370), so they are free until the tree is done.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets {*}$::env(CTS_ARGS)
 
@@ -211,6 +221,9 @@ foreach inst [$block getInsts] {
 # Level's own tree adjustments
 if {[file exists $::env(LEVEL_DIR)/cts.tcl]} {
   source $::env(LEVEL_DIR)/cts.tcl
+}
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
 }
 
 detailed_placement

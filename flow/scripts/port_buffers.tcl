@@ -4,10 +4,13 @@
 # setup repair neither removes it nor moves it off its port. repair_design and hold repair
 # still have to put buffers in front of it, on a long port net or a short input path, and
 # cannot do that before a do-not-touch load, so they run with the port buffers freed.
+# Spare flops are held the same way and load scan_en and their scan links, so they are
+# freed with the port buffers.
 proc port_buffers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match port_buffer_* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match port_buffer_* $name] || ([string match spare_* $name] && [[$inst getMaster] isSequential])} {
       lappend found $inst
     }
   }

@@ -194,12 +194,16 @@ def main():
             buffer.setPlacementStatus("PLACED")
             port_buffers.append(buffer)
         for flop in chain["flops"]:
+            # Spare flops are do-not-touch, which odb also applies to connecting their pins.
+            held = flop.isDoNotTouch()
+            flop.setDoNotTouch(False)
             flop.findITerm("SI").connect(net)
             output = flop.findITerm("QN")
             net = output.getNet()
             if net is None:
                 net = odb.dbNet_create(block, f"{flop.getName()}_scan")
                 output.connect(net)
+            flop.setDoNotTouch(held)
 
         # The RTL ties scan_out low until the chain drives it.
         port = scan_out[index]

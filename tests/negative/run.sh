@@ -150,6 +150,29 @@ elif action == "add-cells":
     for index in range(count):
         odb.dbInst_create(block, master, f"negative_fill_{index}")
     print(f"edit: {count} cells of {master.getName()} added")
+elif action == "remove-group":
+    removed = [inst for inst in block.getInsts() if inst.getName().startswith(values[0] + "_")]
+    for inst in removed:
+        odb.dbInst_destroy(inst)
+    print(f"edit: {len(removed)} cells of {values[0]} removed")
+    if not removed:
+        sys.exit(f"edit: no group {values[0]}")
+elif action == "spare-to-logic":
+    # The spare's input moves from its tie cell to the data net of the nearest register.
+    inst = block.findInst(values[0])
+    if inst is None:
+        sys.exit(f"edit: no instance {values[0]}")
+    x, y = inst.getLocation()
+    registers = [other for other in block.getInsts() if other.getMaster().getName().startswith("SDFH")
+                 and not other.getName().startswith("spare_") and other.findITerm("D").getNet() is not None]
+    nearest = min(registers, key=lambda other: abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y))
+    net = nearest.findITerm("D").getNet()
+    inst.setDoNotTouch(False)
+    iterm = inst.findITerm(values[1])
+    iterm.disconnect()
+    iterm.connect(net)
+    inst.setDoNotTouch(True)
+    print(f"edit: {values[0]}/{values[1]} on {net.getName()}")
 else:
     sys.exit(f"edit: no action {action}")
 
@@ -173,6 +196,10 @@ check_floorplan() {
 
 check_final() {
   openroad_python flow/scripts/check_final.py "$@"
+}
+
+check_spares() {
+  openroad_python flow/scripts/check_spares.py "$@"
 }
 
 # Clock report edits
@@ -238,6 +265,18 @@ if edit_database final_utilization add-cells "$final_db"; then
   expect_fail final_utilization "FAIL final utilization" check_final "$work/final_utilization.odb"
 else
   cannot_build final_utilization
+fi
+
+# Spare cells: a whole group taken out, then one spare input on logic
+if edit_database spare_group remove-group "$final_db" spare_g03; then
+  expect_fail spare_group "FAIL spare_g03 is missing" check_spares "$work/spare_group.odb"
+else
+  cannot_build spare_group
+fi
+if edit_database spare_input spare-to-logic "$final_db" spare_g05_nand2_0 A; then
+  expect_fail spare_input "FAIL spare_g05 at" check_spares "$work/spare_input.odb"
+else
+  cannot_build spare_input
 fi
 
 # Hand-off pin order: two neighbouring pins of one edge trade places.
