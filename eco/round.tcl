@@ -147,72 +147,19 @@ set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer -clock M4-$max_layer
 set drc_report $reports/round${round}_drc.rpt
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that the round
-# did not touch. The error that the script catches carries only its code; the pin is named
-# in the log line before it, so we read the round's own log (ECO_LOG), unroute the nets of
-# the named instances as well and route again. If the log names no instance we know, or
-# the second route stops too, every wire is taken off and the level is routed again from
-# its guides, as the base's routed repair does (flow/scripts/eco.tcl).
-proc blocked_instances {block} {
-  set found {}
-  if {![info exists ::env(ECO_LOG)] || ![file exists $::env(ECO_LOG)]} {
-    return $found
-  }
-  set log_in [open $::env(ECO_LOG)]
-  set text [read $log_in]
-  close $log_in
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set name [regsub {/[^/]*$} $pin {}]
-    foreach candidate [list $name [string map {\\ {}} $name]] {
-      set inst [$block findInst $candidate]
-      if {$inst ne "NULL" && $inst ni $found} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
-set whole 0
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
-  if {$whole || ![string match *DRT-1231* $message]} {
-    error "eco round $round: detailed_route failed: $message"
-  }
-  puts "eco round $round: detailed_route stopped ($message)"
-  set blocked [blocked_instances $block]
-  if {$attempt == 1 && [llength $blocked]} {
-    puts "eco round $round: unrouting the nets of [join [lmap inst $blocked { $inst getName }] {, }]"
-    global_route -start_incremental
-    foreach inst $blocked {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-          dict set rerouted [$net getName] 1
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    global_route -end_incremental
-    continue
-  }
-  set whole 1
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    dict set rerouted [$net getName] 1
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco round $round: [dict size $rerouted] nets routed again from their guides"
+# The router works only on the nets it was given and the neighbours it has to move for
+# them. A stop (such as DRT-1231, a pin without an access point) ends the round: a whole
+# route from the guides would move every wire of the level.
+file delete $drc_report
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  error "eco round $round: detailed_route stopped: $message"
 }
 
 # The router's checker on the whole level, where the level asks for it (ROUTE_CHECK)
 set checker "not run"
 if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK)} {
   source $::env(FLOW_DIR)/scripts/route_check.tcl
-  set checker [route_check_repair "eco round $round" $reports/round${round}_check.rpt 1]
+  set checker [route_check_repair "eco round $round" $reports/round${round}_check.rpt 1 [dict keys $rerouted]]
 }
 check_antennas -report_file $reports/round${round}_antenna.txt
 

@@ -99,6 +99,17 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets {*}$::env(CTS_ARGS)
 
+# Trunk spacing rule
+# The builder's rule doubles the spacing of the trunk nets on every layer. Below M4 those
+# nets only reach the M1 pins of their buffers, one LEF spacing from the rails. The router
+# lets that pass while it routes them, but every later session reads them at the full rule
+# and reports each pin beside a rail. The rule keeps the LEF spacing on M1 to M3.
+foreach rule [$block getNonDefaultRules] {
+  foreach layer {M1 M2 M3} {
+    set_ndr_layer_rule [ord::get_db_tech] $rule $layer *1 1
+  }
+}
+
 # SRAM clock pins onto the register tree
 # From the SRAM's own clock net we follow the tree down to the leaf buffers that clock
 # registers. Each SRAM pin gets a copy of the nearest leaf buffer, placed beside the pin.

@@ -114,12 +114,10 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer -clock M4-$max_layer
 
-# Route of the changes, and a whole route from the guides where that fails
-# The router works only on the pins of the nets it was given. On the top it stopped on the
-# scan input of an untouched flop without an access point (DRT-1231), and after those nets
-# were routed again it stayed at 17 spacing violations on clock trunk nets that its repair
-# had ripped up. If the first route stops or leaves violations after 20 iterations, every
-# wire is taken off and the level is routed again from its guides.
+# Route of the changes
+# The router works only on the nets it was given and the neighbours it has to move for
+# them. A stop (such as DRT-1231, a pin without an access point) ends the stage: a whole
+# route from the guides would move every wire of the level.
 set drc_report $reports/5_3_eco_drc.rpt
 proc route_markers {drc_report} {
   if {![file exists $drc_report]} {
@@ -132,20 +130,8 @@ proc route_markers {drc_report} {
 }
 
 file delete $drc_report
-set message ""
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message] || [route_markers $drc_report]} {
-  puts "eco: the route of the changes ended with [route_markers $drc_report] violations ($message)"
-  set whole 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr whole
-  }
-  puts "eco: $whole nets routed again from their guides"
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  error "eco: the route of the changes stopped: $message"
 }
 set markers [route_markers $drc_report]
 

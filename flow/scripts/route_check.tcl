@@ -13,7 +13,7 @@
 # corner spacing gone. A check of the top takes about 3.5 minutes and a route of the named
 # nets about 7 on 10 threads, so the flow asks for one round.
 
-proc route_check_nets {block report} {
+proc route_check_nets {block report {only {}}} {
   set nets {}
   if {![file exists $report]} {
     return $nets
@@ -22,7 +22,19 @@ proc route_check_nets {block report} {
   set text [read $report_in]
   close $report_in
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
+    if {[llength $only]} {
+      set touched 0
+      foreach name $names {
+        if {$name in $only || [string map {\\ {}} $name] in [lmap net $only { string map {\\ {}} $net }]} {
+          set touched 1
+        }
+      }
+      if {!$touched} {
+        continue
+      }
+    }
+    foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         set net [$block findNet [string map {\\ {}} $name]]
@@ -45,14 +57,16 @@ proc route_check_markers {report} {
   return $markers
 }
 
-# Returns the number of markers that the last check found.
-proc route_check_repair {label report rounds} {
+# Returns the number of markers that the last check found. With a list of nets (only),
+# a marker is routed again only where it touches one of them, so that an ECO round leaves
+# the markers that the base had where they are.
+proc route_check_repair {label report rounds {only {}}} {
   set block [ord::get_db_block]
   for {set round 1} {1} {incr round} {
     file delete $report
     drt::check_drc -output_file $report -marker_name route_check_$round
     set markers [route_check_markers $report]
-    set nets [route_check_nets $block $report]
+    set nets [route_check_nets $block $report $only]
     puts "$label: the router's checker finds $markers markers on [llength $nets] nets"
     if {!$markers || $round > $rounds} {
       return $markers

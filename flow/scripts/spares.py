@@ -153,7 +153,7 @@ def main():
                 inst.setPlacementStatus("FIRM")
                 cell_x += inst.getMaster().getWidth()
                 if kind.startswith("tie"):
-                    net = odb.dbNet_create(block, f"{name}_{kind}")
+                    net = odb.dbNet_create(block, f"{name}_{'low' if kind == 'tielo' else 'high'}")
                     inst.findITerm("L" if kind == "tielo" else "H").connect(net)
                     ties[row_index] = net
                 elif kind.startswith("flop"):
