@@ -27,6 +27,7 @@ lefdef.produce_routing = False
 lefdef.produce_via_geometry = False
 lefdef.produce_pins = True
 lefdef.produce_special_routing = True
+lefdef.instance_property_name = "name"
 options.lefdef_config = lefdef
 
 layout = db.Layout()
@@ -48,12 +49,18 @@ styles = [
     ("blocks", 0xd8e4d0, 0x506040, 0),
     ("macros", 0x2a4d69, 0x10202c, 0),
     ("pins", 0x20a040, 0x20a040, 0),
+    ("spares", 0xe07000, 0xa04000, 0),
 ]
 layers = {name: picture.layer(index, 0) for index, (name, *_rest) in enumerate(styles)}
 
+# Spare groups are drawn 3 um larger than they are, so that they show at this scale.
 canvas.shapes(layers["die"]).insert(die)
+spares = []
 for inst in top.each_inst():
     name = inst.cell.name
+    if str(inst.property("name")).startswith("spare_"):
+        spares.append(inst.bbox().enlarged(int(1.5 / layout.dbu), int(1.5 / layout.dbu)))
+        continue
     kind = "macros" if name in macros else "blocks" if name in blocks else "taps" if name.startswith("TAPCELL") else "cells"
     canvas.shapes(layers[kind]).insert(inst.bbox())
 
@@ -70,6 +77,9 @@ for info in layout.layer_infos():
             box = shape.bbox()
             if max(box.width(), box.height()) < 5.0 / layout.dbu:
                 canvas.shapes(layers["pins"]).insert(box.enlarged(400, 400))
+
+for box in spares:
+    canvas.shapes(layers["spares"]).insert(box)
 
 # Rendering
 # The image takes the die's aspect, so the outline fills it.
