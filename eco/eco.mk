@@ -64,7 +64,7 @@ $(ECO_STAMPS)/%: FORCE | $(ECO_DIR)/.dirs
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 ECO_BLOCK_LIBS := $(if $(BLOCKS),$(foreach corner,SS TT FF,$(ECO_BLOCK_VIEWS)/$(BLOCKS)_$(corner).lib))
-$(ECO_STAMPS)/round: eco/eco.mk eco/round.tcl $(FLOW_DIR)/scripts/route_check.tcl eco/timing.tcl eco/count_changes.py eco/check_grid.py \
+$(ECO_STAMPS)/round: eco/eco.mk eco/round.tcl $(FLOW_DIR)/scripts/pin_line_ends.tcl $(FLOW_DIR)/scripts/route_check.tcl eco/timing.tcl eco/count_changes.py eco/check_grid.py \
   $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(ECO_BLOCK_LIBS)
 $(ECO_STAMPS)/6_final: $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/corners.tcl $(ECO_SDC_FUNC)
 $(ECO_STAMPS)/6_final_gds: $(FLOW_DIR)/scripts/stream.py $(if $(BLOCKS),$(ECO_BLOCK_GDS))

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+source $::env(FLOW_DIR)/scripts/pin_line_ends.tcl
 
 set round $::env(ECO_ROUND)
 set input $::env(ECO_INPUT)
@@ -139,6 +140,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name [unroute_pin_line_ends $block] {
+  dict set rerouted $name 1
+}
 puts "eco round $round: [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/round${round}_congestion.rpt
 
@@ -161,6 +165,7 @@ if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK)} {
   source $::env(FLOW_DIR)/scripts/route_check.tcl
   set checker [route_check_repair "eco round $round" $reports/round${round}_check.rpt 1 [dict keys $rerouted]]
 }
+set line_ends [route_pin_line_ends "eco round $round" $reports/round${round}_line_ends.rpt 2]
 check_antennas -report_file $reports/round${round}_antenna.txt
 
 set markers 0
@@ -170,7 +175,7 @@ if {[file exists $drc_report]} {
   close $drc_in
 }
 set drc_out [open $reports/round${round}_drc_count.txt w]
-puts $drc_out "round $round cells [llength $changed] nets [dict size $rerouted] router violations $markers checker markers $checker"
+puts $drc_out "round $round cells [llength $changed] nets [dict size $rerouted] router violations $markers checker markers $checker pin line ends $line_ends"
 close $drc_out
 
 # Fill

@@ -53,8 +53,8 @@ gds: $(BUILD_DIR)/6_final.gds
 CORNERS_TCL := $(FLOW_DIR)/scripts/corners.tcl
 $(STAMPS)/4_cts: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(SDC_FUNC) $(LEVEL_DIR)/backend.mk $(BLOCK_LIBS) $(wildcard $(LEVEL_DIR)/cts.tcl)
 $(STAMPS)/5_1_global_route: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
-$(STAMPS)/5_2_detail_route: $(FLOW_DIR)/scripts/route.tcl
-$(STAMPS)/5_3_eco: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_check.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
+$(STAMPS)/5_2_detail_route: $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/pin_line_ends.tcl
+$(STAMPS)/5_3_eco: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/pin_line_ends.tcl $(FLOW_DIR)/scripts/route_check.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(CORNERS_TCL) $(LEVEL_DIR)/backend.mk
 $(STAMPS)/5_route: $(FLOW_DIR)/scripts/fill.tcl
 $(STAMPS)/6_final: $(FLOW_DIR)/scripts/finish.tcl $(CORNERS_TCL)
 $(STAMPS)/6_final_gds: $(FLOW_DIR)/scripts/stream.py

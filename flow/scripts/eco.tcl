@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+source $::env(FLOW_DIR)/scripts/pin_line_ends.tcl
 read_db $::env(BUILD_DIR)/5_2_detail_route.odb
 
 set reports $::env(BUILD_DIR)/reports
@@ -69,9 +70,7 @@ if {![llength $changed]} {
   exit
 }
 
-# New and resized cells keep a site clear on each side. On the top the router found no
-# access point on the SI pin of a routed scan flop (DRT-1231) once the repair had placed new
-# cells around it.
+# New and resized cells keep a site clear on each side.
 foreach inst $changed {
   dpl::set_padding_inst $inst 1 1
 }
@@ -105,6 +104,9 @@ proc unroute {inst rerouted_name} {
 set rerouted {}
 foreach inst $changed {
   unroute $inst rerouted
+}
+foreach name [unroute_pin_line_ends $block] {
+  dict set rerouted $name 1
 }
 puts "eco: [dict size $rerouted] nets to route again"
 
@@ -141,10 +143,11 @@ if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK)} {
   source $::env(FLOW_DIR)/scripts/route_check.tcl
   set checker [route_check_repair eco $reports/5_3_eco_check.rpt 1]
 }
+set line_ends [route_pin_line_ends eco $reports/5_3_eco_line_ends.rpt 2]
 check_antennas -report_file $reports/5_3_eco_antenna.txt
 
 set drc_out [open $reports/5_3_eco_drc_count.txt w]
-puts $drc_out "eco cells [llength $changed] nets [dict size $rerouted] router violations $markers checker markers $checker"
+puts $drc_out "eco cells [llength $changed] nets [dict size $rerouted] router violations $markers checker markers $checker pin line ends $line_ends"
 close $drc_out
 
 write_db $::env(BUILD_DIR)/5_3_eco.odb

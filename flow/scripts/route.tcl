@@ -1,6 +1,7 @@
 # Detailed route and antenna check
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
+source $::env(FLOW_DIR)/scripts/pin_line_ends.tcl
 read_db $::env(BUILD_DIR)/5_1_global_route.odb
 
 set reports $::env(BUILD_DIR)/reports
@@ -10,6 +11,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer -clock M4-$max_l
 # Detailed route
 # The thread count comes from the openroad command line (THREADS).
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+set line_ends [route_pin_line_ends route $reports/5_route_drc.rpt 2]
 
 # Antennas
 # The kit's LEFs carry no antenna rules and it has no diode cell, so this check can only
@@ -24,7 +26,7 @@ if {[file exists $reports/5_route_drc.rpt]} {
   close $drc_in
 }
 set drc_out [open $reports/5_route_drc_count.txt w]
-puts $drc_out "router violations $markers"
+puts $drc_out "router violations $markers pin line ends $line_ends"
 close $drc_out
 
 write_db $::env(BUILD_DIR)/5_2_detail_route.odb

@@ -81,6 +81,7 @@ proc route_check_repair {label report rounds {only {}}} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    unroute_pin_line_ends $block
     file delete $report.route
     detailed_route -output_drc $report.route -verbose 1
   }
