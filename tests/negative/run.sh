@@ -151,9 +151,16 @@ elif action == "add-cells":
         odb.dbInst_create(block, master, f"negative_fill_{index}")
     print(f"edit: {count} cells of {master.getName()} added")
 elif action == "remove-group":
+    # Spares and their tie nets are do-not-touch, which ODB enforces on destroy (ODB-0362).
     removed = [inst for inst in block.getInsts() if inst.getName().startswith(values[0] + "_")]
+    ties = [net for net in block.getNets() if net.getName().startswith(values[0] + "_")]
+    for net in ties:
+        net.setDoNotTouch(False)
     for inst in removed:
+        inst.setDoNotTouch(False)
         odb.dbInst_destroy(inst)
+    for net in ties:
+        odb.dbNet_destroy(net)
     print(f"edit: {len(removed)} cells of {values[0]} removed")
     if not removed:
         sys.exit(f"edit: no group {values[0]}")
@@ -167,10 +174,14 @@ elif action == "spare-to-logic":
                  and not other.getName().startswith("spare_") and other.findITerm("D").getNet() is not None]
     nearest = min(registers, key=lambda other: abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y))
     net = nearest.findITerm("D").getNet()
-    inst.setDoNotTouch(False)
+    # The spare and its tie net are do-not-touch, which ODB enforces on disconnect (ODB-0372).
     iterm = inst.findITerm(values[1])
+    tie = iterm.getNet()
+    inst.setDoNotTouch(False)
+    tie.setDoNotTouch(False)
     iterm.disconnect()
     iterm.connect(net)
+    tie.setDoNotTouch(True)
     inst.setDoNotTouch(True)
     print(f"edit: {values[0]}/{values[1]} on {net.getName()}")
 else:
