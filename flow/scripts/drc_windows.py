@@ -25,26 +25,32 @@ OUTLINE = (235, 0)
 
 
 def window_of(path, pitch_x, pitch_y):
-    # The clip keeps whole shapes and cells that cross the window's edge, so long straps and
-    # rails reach far out of it. Most shapes lie inside it, so the window is the grid cell
-    # that holds the most shape centres.
+    # The clip keeps whole shapes that cross the window's edge, so long straps and rails
+    # reach far out of it. Small shapes (under 2 um) lie inside it or at most a cell over its
+    # edge, and a window over an SRAM (a black box) holds little but the cells at its edges,
+    # so the middle between the 1st and 99th percentile of their centres names the window.
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    counts = {}
+    xs, ys = [], []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == OUTLINE:
             continue
         shapes = top.begin_shapes_rec(index)
         while not shapes.at_end():
-            centre = shapes.shape().dbbox().transformed(shapes.dtrans()).center()
-            cell = (math.floor(centre.x / pitch_x), math.floor(centre.y / pitch_y))
-            counts[cell] = counts.get(cell, 0) + 1
+            box = shapes.shape().dbbox().transformed(shapes.dtrans())
+            if box.width() < 2.0 and box.height() < 2.0:
+                xs.append(box.center().x)
+                ys.append(box.center().y)
             shapes.next()
-    if not counts:
+    if not xs:
         sys.exit(f"drc_windows: {path} holds no shapes")
-    return max(counts, key=counts.get)
+    xs.sort()
+    ys.sort()
+    low, high = len(xs) // 100, len(xs) - 1 - len(xs) // 100
+    return (math.floor((xs[low] + xs[high]) / 2 / pitch_x),
+            math.floor((ys[low] + ys[high]) / 2 / pitch_y))
 
 
 def main():
