@@ -159,18 +159,20 @@ Status in this revision
 
 Every bench run named above passes on the RTL (``signoff run signoff/fcu.toml --only bench``),
 and so does the four-state simulation. Both levels of both revisions pass their full sign-off
-with ``--release`` in the release run of R16, which covers DR-3 and DR-15 at 960 MHz and DR-3 at
-1.0 GHz: the bank's ECO revision has setup +109.4 ps at SS and the top's +22.7 ps, and the
-look-ahead of R12 timed both levels and the flat design at 1.0 GHz before the freeze. DR-14's
-figures are 1,105 hold buffers in the bank and 815 in the top (R13, R16), against 2,248 and
-1,568 before the scan links and the SRAM clocks were dealt with, and the plan's estimate of about
-450 and 700. R13 gives the cause of what stays. DR-16 is covered by ``clocks`` and ``sdc`` in
-the top's sign-off and by our own check, which reads the top's port registers within 14.1 ps of
-their mean at SS (R16; 29.5 ps in R14, before the early port register got a clock buffer of its
-own). R2-1 (the output budgets of ``frag_ready`` and ``wb_valid``) and R2-3
-(``hresetn`` timed against its 1.25 ns budget) are covered by ``slack`` and ``sdc`` in the top's
-sign-off (R10, R16). The top's gate-level runs from random starts, which stopped on a reset glitch
-of the random start in R10, are covered by the arming change of R13 and the top's ``gatesim``.
+with ``--release`` in release 1.1 (R17), which covers DR-3 and DR-15 at 960 MHz and DR-3 at
+1.0 GHz: the bank's ECO revision has setup +93.4 ps at SS and the top's +22.7 ps, and the
+look-ahead of R12 timed both levels and the flat design at 1.0 GHz before the freeze. Release 1.0
+passed the same with the figures of R16. DR-14's figures are 1,111 hold buffers in the bank and
+1,105 in the top in release 1.1 (R17), against 1,105 and 815 in release 1.0 (R13, R16), 2,248
+and 1,568 before the scan links and the SRAM clocks were dealt with, and the plan's estimate of
+about 450 and 700. R13 gives the cause of the 1.0 figures; the top's rise in 1.1 is listed as
+open in the README. DR-16 is covered by ``clocks`` and ``sdc`` in the top's sign-off and by our
+own check, which reads the top's port registers within 22.9 ps of their mean at SS (R17; 14.1 ps
+in R16, 29.5 ps in R14, before the early port register got a clock buffer of its own). R2-1 (the
+output budgets of ``frag_ready`` and ``wb_valid``) and R2-3 (``hresetn`` timed against its
+1.25 ns budget) are covered by ``slack`` and ``sdc`` in the top's sign-off (R10, R16, R17). The
+top's gate-level runs from random starts, which stopped on a reset glitch of the random start in
+R10, are covered by the arming change of R13 and the top's ``gatesim``.
 
 Two limits of the bench are known. It cannot look inside ``dut``, so the rule of DR-1 that each
 bank accepts exactly the fragments sent to it is checked by the RTL's credit and queue assertions

@@ -197,14 +197,18 @@ its ``scan_in`` pin and passes one top flop after the bank, so bank ``k`` holds 
 (``fcu_scan_chains.txt``, ``fcu_bank_scan_chains.txt``).
 
 ==============  ========  ========================================  ===========
-Chains          Clock     Flops (R10 build)                         Ports
+Chains          Clock     Flops (release 1.1, R17)                  Ports
 ==============  ========  ========================================  ===========
-0 to 15         ``clk``   913 or 914, of which 912 or 913 in a      north edge
+0 to 15         ``clk``   924 or 925, of which 923 or 924 in a      north edge
                           bank and 1 in the top
-16 to 18        ``clk``   802 or 803, all in the top                north edge
-19              ``hclk``  163, the fabric domain                    north edge
-bank 0 to 3     ``clk``   912 or 913 (R04)                          bank pins
+16 to 18        ``clk``   810, all in the top                       north edge
+19              ``hclk``  169, the fabric domain                    north edge
+bank 0 to 3     ``clk``   924, 924, 924 and 923                     bank pins
 ==============  ========  ========================================  ===========
+
+The counts include the spare flops, two in every spare group: 44 in each bank and 28 in the
+top, 6 of them on ``hclk`` in chain 19. Release 1.0 had 912 or 913 flops in a bank chain, 802
+or 803 in chains 16 to 18 and 163 in chain 19.
 
 
 Spare cells and metal-only fixes
@@ -233,7 +237,8 @@ A metal-only fix is made on the level's final database, as follows:
    ``pin_order``, ``outline`` and ``clock_tree``, with ``logic`` left free. ``base_layers``
    then shows that no cell, fill or tap moved, and ``clock_tree`` that the tree is unchanged.
    ``frozen`` reports ``nets_rerouted``, which should be close to the number of nets that the
-   fix changed.
+   fix changed: a round that swapped one cell on a copy of release 1.1's top touched 3 nets and
+   sign-off counted 3 rerouted (R17).
 
 A spare flop already hangs on an ungated leaf of its clock (``clk``, or ``hclk`` in the groups
 near the register slave), with its scan enable and scan links in place. A fix that uses one
@@ -284,14 +289,23 @@ views. The power and the static drop under Power count each SRAM at the specific
 power (1.5 to 4 mW), so they are estimates too.
 
 ==============================================  ==============================  ======
-Figure (base revision, 960 MHz)                 Value                           Run
+Figure (base revision, 960 MHz, release 1.1)    Value                           Run
 ==============================================  ==============================  ======
-Bank setup at SS, hold at FF (sign-off)         +151.1 ps, +8.0 ps (estimate)   R16
-Top setup at SS, hold at FF (sign-off)          +44.1 ps, +7.6 ps (estimate)    R16
-Flat timing, setup at SS, hold at FF            +35.3 ps, +7.6 ps (estimate)    R16
+Bank setup at SS, hold at FF (sign-off)         +135.1 ps, +4.9 ps (estimate)   R17
+Top setup at SS, hold at FF (sign-off)          +43.5 ps, +8.0 ps (estimate)    R17
+Flat timing, setup at SS, hold at FF            +39.1 ps, +8.0 ps (estimate)      R17
 ==============================================  ==============================  ======
 
-Both revisions are signed off at both levels, with ``--release``, in the release run of R16
-(release 1.0, commit ``9a73f82``). ECO revision at 1.0 GHz: the bank setup +109.4 ps at SS and
-hold +8.0 ps at FF (one round, no edit), the top setup +22.7 ps and hold +7.9 ps (one round, two
-added buffers), flat timing +13.7 ps and +7.9 ps, all estimates in the sense above.
+Both revisions are signed off at both levels, with ``--release``, in release 1.1 (R17). ECO
+revision at 1.0 GHz: the bank setup +93.4 ps at SS and hold +4.9 ps at FF, the top setup
++22.7 ps and hold +8.0 ps, one round at each level with no edit, all estimates in the sense
+above. Release 1.0 (commit ``9a73f82``, R16) had +151.1 ps and +8.0 ps at the bank and
++44.1 ps and +7.6 ps at the top.
+
+Sign-off's design-rule check runs the deck on a sample of each die's windows of at most 10 um a
+side, weighted towards the windows with more wire: 36 of the bank's 143 and 178 of the top's 888
+in one run. The release run and the further draws of R17 (``--seed``) together checked
+82 of the bank's 143 windows (57%) and 425 of the top's 888 (48%) and found no marker outside the rules that stock blocks break too. The rest of each
+die was not checked by the deck. The router checks its own rules over the whole die during each
+route (every route of R17 ended with 0 violations), and after the top's routed repair its
+checker reads the whole top (98 markers, all on the edges of its check tiles).

@@ -604,18 +604,18 @@ Both levels carry groups of unused cells, so that a logic fix after tapeout can 
 metal layers alone. Every group has the same mix of 18 cells in two abutting rows, about
 4.5 x 0.54 um, in the flavour that the level's flops use (LVT):
 
-=======================  =====  ===========================================================
-Cell                     Count  Fixes it serves
-=======================  =====  ===========================================================
-``INVx2``                2      an inverted condition, or a flop's true output from ``QN``
-``NAND2x1``, ``NOR2x1``  2, 2   a gated or widened condition, a changed enable
-``AOI21x1``, ``OAI21x1`` 1, 1   a decode term with one more literal
-``AOI22x1``, ``OAI22x1`` 1, 1   a select between two terms, a two-term decode
-``XOR2x1``, ``XNOR2x1``  1, 1   a conditional inversion, a compare bit
-``BUFx2``, ``BUFx4``     1, 1   a long fix wire, or a load moved off a critical net
-``SDFHx1``               2      one or two register bits, in the scan chains
-``TIELOx1``, ``TIEHIx1`` 1, 1   the group's own ties, and constants for a fix
-=======================  =====  ===========================================================
+=========================  =====  ===========================================================
+Cell                       Count  Fixes it serves
+=========================  =====  ===========================================================
+``INVx2``                  2      an inverted condition, or a flop's true output from ``QN``
+``NAND2x1``, ``NOR2x1``    2, 2   a gated or widened condition, a changed enable
+``AOI21x1``, ``OAI21x1``   1, 1   a decode term with one more literal
+``AOI22x1``, ``OAI22x1``   1, 1   a select between two terms, a two-term decode
+``XOR2x1``, ``XNOR2x1``    1, 1   a conditional inversion, a compare bit
+``BUFx2``, ``BUFx4``       1, 1   a long fix wire, or a load moved off a critical net
+``SDFHx1``                 2      one or two register bits, in the scan chains
+``TIELOx1``, ``TIEHIx1``   1, 1   the group's own ties, and constants for a fix
+=========================  =====  ===========================================================
 
 A typical fix, such as one more term in a decode or an enable with one more condition, takes
 two to four gates of one group, and a missed register bit takes a flop and an inverter. The
@@ -628,7 +628,18 @@ every grid cell that holds a register, so every register lies in the cell of a g
 own clock. The grid pitch is 22 x 22 um in the bank and 62 x 45 um at the top, whose logic
 lies thinly along the column, the south strip and the west channel. The bank's registers are
 within 25 um (Manhattan) of a group, and the top's within 65 um. At the top the register
-slave's registers on ``hclk`` get their own groups, whose flops run on ``hclk``.
+slave's registers on ``hclk`` get their own groups, whose flops run on ``hclk``. In release
+1.1 (R17) the bank has 22 groups (396 cells, 1.6% of its 24,576 placed cells) with every
+register within 19.9 um of one, and the top 14 groups (252 cells, 1.8% of 14,102), 11 on
+``clk`` and 3 on ``hclk``, with every register within 60.0 um on ``clk`` and 27.6 um on
+``hclk``.
+
+The cost is the cells' area and leakage and some room in the rows. A group takes 2.33 um2 of
+cell area, so the spares add 51.3 um2 in the bank and 32.7 um2 at the top, 1.5% and 1.6% of
+release 1.0's cell area (R17, against R16). Their inputs are held
+and their outputs open, so they switch nothing; the spare flops add a clock pin each to the
+tree. The release's record gives the whole comparison with release 1.0 (cells, area, leakage,
+power, slack and hold buffers).
 
 Spare flops take their clock from an ungated leaf of the tree of the logic around them, and
 the tree is built and balanced with them. Their scan enable is ``scan_en`` and they are
@@ -746,7 +757,7 @@ the last commit that changed ``rtl/`` or ``macros/``. Both levels were built fro
 the first full pass (runs R09 and R10), with the outlines and pins fixed as given in Outline at
 RTL freeze. From here on an RTL change needs a reason from a report, a review finding or a
 failing test, and is recorded in ``runs/`` with that reason. The 1.0 GHz revision changes the
-frozen design's database by ECO scripts and leaves its RTL and scripts as they are.
+frozen design's database by ECO scripts and leaves its RTL as it is.
 
 One such change was made, at commit ``cdef1bc``. The simulation checks started once their reset
 had been seen low, and a gate-level run of the top from a random state can show the bank a low
@@ -759,6 +770,11 @@ The base netlist is frozen at commit ``e5d6200``, whose clean ``make signoff`` r
 levels and passed every own script (R14). The synthesized netlists have not changed since. Two
 later changes of the flow changed the top's layout and not its logic: a clock buffer of its own
 for one early port register, and the router's checker after the top's routed repair (R16). The
-base revision is therefore the layout of the release run at commit ``9a73f82`` (R16), which is
-also the start of the 1.0 GHz ECO revision. From here on the base's scripts stay as they are,
-so that ``make`` rebuilds those databases exactly.
+base revision of release 1.0 is therefore the layout of the release run at commit ``9a73f82``
+(R16), which is also the start of its 1.0 GHz ECO revision, and that commit rebuilds it.
+
+Release 1.1 changed the base's scripts once more, for spare cells, the clock trunk's rule below
+M4 and the routes again of wires that end on a gcell line over a pin, and left the RTL and the
+synthesized netlists as they were (R17). Its base revision is the layout built in R17, which is
+the start of its ECO revision. From here on the base's scripts stay as they are, so that
+``make`` rebuilds those databases exactly.

@@ -219,6 +219,46 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0
      - 2,071 (13,770 cells)
      - R16
+   * - release 1.1, bank with spare cells
+     - fcu_bank
+     - GDS, full sign-off with --release (PASS)
+     - 0 (worst +135.1)
+     - 0
+     - +4.9 at FF
+     - 0
+     - 0
+     - 3,564 (24,684 cells, 396 spares)
+     - R17
+   * - release 1.1, top with spare cells
+     - fcu
+     - GDS, full sign-off with --release (PASS)
+     - 0 (worst +43.5)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 2,126 (14,327 cells, 252 spares)
+     - R17
+   * - release 1.1, ECO bank round 1 at 1.0 GHz, no edit
+     - fcu_bank
+     - GDS, full sign-off with --release (PASS)
+     - 0 (worst +93.4)
+     - 0
+     - +4.9 at FF
+     - 0
+     - 0
+     - 3,564 (24,684 cells)
+     - R17
+   * - release 1.1, ECO top round 1 at 1.0 GHz, no edit
+     - fcu
+     - GDS, full sign-off with --release (PASS)
+     - 0 (worst +22.7)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 2,126 (14,327 cells)
+     - R17
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation

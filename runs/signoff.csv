@@ -48,7 +48,7 @@ fcu_eco,exceptions,14
 fcu_eco,hold_slack_ns,0.008015
 fcu_eco,max_delays_ns,1
 fcu_eco,period_ns,1
-fcu_eco,power_mw,217.392
+fcu_eco,power_mw,217.73
 fcu_eco,setup_slack_ns,0.022715
 fcu_eco,synth_cells,10695
 fcu_eco,timed_endpoints,12496
