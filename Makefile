@@ -162,7 +162,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: test test-model test-xcheck test-bench test-place test-early
 
 # The README's test command, run by CI on every landing
-test: test-model test-xcheck test-bench test-place test-early
+test: test-model test-xcheck test-bench test-mfix test-place test-early
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -214,6 +214,7 @@ flat-timing-negative:
 
 # ECO revision at 1.0 GHz and hand-off views
 -include eco/eco.mk
+-include eco/mfix/*.mk
 -include flow/handoff.mk
 
 # The top bench with the blender at two samples a cycle, the narrowest the specification accepts

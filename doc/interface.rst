@@ -123,7 +123,8 @@ Offset   Name                  Access  Reset        Contents
 0x10     ``EVICTIONS``         RW      0x00000000   slots blended into the tile color before
                                                     tile end
 0x14     ``STATUS``            R       0x00000000   bit 0 a tile is open, bit 1 a drain or
-                                                    writeback is running
+                                                    writeback is running, bit 2 the fragment
+                                                    port is held back (``mfix`` only)
 other                          none    0x00000000   reads 0, writes are ignored
 =======  ====================  ======  ===========  =============================================
 
@@ -160,9 +161,37 @@ Counting
 Status
    ``STATUS`` bit 0 is 1 while a tile has quads in the banks and its drain has not started. Bit 1
    is 1 while a resolved-tile buffer is in use, from the start of a drain until quad 255 of that
-   tile has left. The bits pass a synchronizer into ``hclk`` and show the core's state of a few
-   ``hclk`` cycles earlier. Once every accepted quad has left as writeback and 64 ``clk`` cycles
-   have passed, ``STATUS`` reads 0. Writes to ``STATUS`` are ignored.
+   tile has left. Bit 2 is 1 while the fragment port is held back, that is, while at a ``clk``
+   edge ``frag_valid`` is 1 and ``frag_ready`` is 0. The bits pass a synchronizer into ``hclk``
+   and show the core's state of a few ``hclk`` cycles earlier. Once every accepted quad has left
+   as writeback and 64 ``clk`` cycles have passed, ``STATUS`` reads 0. Writes to ``STATUS`` are
+   ignored.
+
+   Bit 2 exists only in ``mfix``, the metal-fix revision of release 1.2. The base and ECO
+   revisions of releases 1.0 and 1.1, which release 1.2 builds again unchanged, read 0 there in
+   every state.
+
+   A core register samples the port at every ``clk`` edge, and two flops carry it into ``hclk``.
+   A read therefore returns in bit 2 the port's state at one ``clk`` edge between two and four
+   ``hclk`` cycles before its data phase ends. It reads 1 once the port has been held back for
+   four ``hclk`` cycles, and 0 once the port has been open for four ``hclk`` cycles. A stall
+   shorter than one ``hclk`` cycle can be missed by every read. For example, a sender that is
+   held back for 100 ``clk`` cycles (40 ``hclk`` cycles) sees bit 2 = 1 in every read whose
+   data phase ends from 4 ``hclk`` cycles after the first held edge to 2 ``hclk`` cycles after
+   the last.
+
+   Bit 2 around resets:
+
+   * While the core is in reset, from edge E+2 of a core reset (see Resets) until the
+     synchronized release reaches the core two or three edges after ``rst_n`` rises, the core
+     register is held at 0. Bit 2 reads 0 there even if the sender keeps ``frag_valid`` at 1,
+     because ``frag_valid`` has no meaning during a core reset.
+   * From the first edge after that, a quad offered while ``frag_ready`` is still 0 (the banks
+     clear their metadata and the settings are sent again) is held back like any other, and bit
+     2 reads 1 until it is taken. A sender that waits for ``frag_ready`` before it offers a quad
+     sees 0 throughout.
+   * A fabric reset leaves bit 2 as it is. The synchronizer has no reset, so the first read
+     after ``hresetn`` rises shows the port's state as any other read does.
 
 
 Latencies
@@ -188,7 +217,17 @@ tile-end quad accepted to the tile's last beat              at most 8,192 ``clk`
                                                             ``wb_ready`` held at 1
 quad accepted to ``STATUS`` bit 0                           no bound, ``STATUS`` is compared only
                                                             when the unit is idle
+fragment port held back, or open again, to ``STATUS`` bit   at most 4 ``hclk`` cycles, both ways,
+2 (``mfix``)                                                from the ``clk`` edge to the end of a
+                                                            read's data phase
 ==========================================================  ========================================
+
+The bound of bit 2 follows from its path. The core register takes the port's state at the
+``clk`` edge itself. The first synchronizer flop samples it at the next ``hclk`` edge, or at the
+one after if that edge comes too close and the flop resolves to the old value. The second flop
+takes it one ``hclk`` cycle later, and a read whose data phase ends at the next edge returns it:
+1 + 1 + 1 + 1 = 4 ``hclk`` cycles (10 ns at 400 MHz). At least two of these cycles always pass,
+which gives the lower end of the window in Status.
 
 Every tile takes the settings that the core holds when its first quad is accepted. A tile whose
 first quad is accepted less than the bound after a write can see the old or the new settings,
