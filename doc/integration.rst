@@ -92,6 +92,8 @@ base       ``constraints/fcu.func.sdc``,              ``build/fcu``,
            ``constraints/fcu.shift.sdc``              ``build/fcu_bank``
 ECO        ``eco/constraints/fcu.func.sdc``,          ``build/eco/fcu``,
            ``eco/constraints/fcu.shift.sdc``          ``build/eco/fcu_bank``
+mfix       the ECO revision's                         ``build/mfix/fcu``,
+                                                      ``build/eco/fcu_bank``
 =========  =========================================  ===========================
 
 The bank has an SDC of its own per mode in the same folders. The committed SDCs take their port
@@ -221,38 +223,47 @@ LVT. Their names start with ``spare_``, and ``spares.txt`` in each level's repor
 groups with their places and clocks (``runs/spares_fcu_bank.txt`` and ``runs/spares_fcu.txt``
 hold the listing of the release build).
 
-A metal-only fix is made on the level's final database, as follows:
+Release 1.2 made one such fix, STATUS bit 2 (interface description, section Status), on the
+1.0 GHz top as the revision ``mfix`` (``make mfix``, R18). It is the model for the next one:
 
-#. Synthesize the corrected RTL and compare it with the frozen netlist, register by register,
-   to find the cone that changed. No tool computes the patch, so the changed gates are mapped
-   onto spares of the nearest group by hand or by a script of the fix's own.
-#. In an OpenROAD session on a copy of ``6_final.odb``, with ``global_route
-   -start_incremental``, move each chosen spare input from its tie net to its logic net, hang
-   the spare's output on the load that the fix changes, and disconnect what the fix replaces.
-   A replaced gate stays where it is, with its inputs on a tie cell of the nearest group.
-#. Take the wires off every net whose pins changed (``odb::dbWire_destroy``), then
-   ``global_route -end_incremental`` and ``detailed_route``. Fill and tap cells stay as they are.
-#. Write the final products and run sign-off with a ``[frozen]`` section whose start is the
-   frozen database and whose ``keep`` is ``placement``, ``base_layers``, ``pins``,
-   ``pin_order``, ``outline`` and ``clock_tree``, with ``logic`` left free. ``base_layers``
-   then shows that no cell, fill or tap moved, and ``clock_tree`` that the tree is unchanged.
-   ``frozen`` reports ``nets_rerouted``, which should be close to the number of nets that the
-   fix changed: a round that swapped one cell on a copy of release 1.1's top touched 3 nets and
-   sign-off counted 3 rerouted (R17).
+#. Synthesize the corrected RTL (``make mfix-synth``). This netlist is ``files.synth`` for
+   sign-off's ``equiv``, which holds the hand-made patch to it. No tool computes the patch.
+   We drew the changed cone by hand on the frozen netlist's own nets and wrote it into a
+   mapping file (``eco/mfix/spares.toml``): each spare that is used, its function and its new
+   connections, and each pin of another cell that moves to a new net.
+#. Time the candidates first. A spare flop's clock arrival is fixed by the frozen tree, so a
+   flop that becomes a port register must already lie within 30 ps of the clock's mean, and
+   its hold at FF must be met with the gates of its group (each has one BUFx2 and one BUFx4).
+#. ``eco/mfix/connect.py`` makes the mapping's connections on a copy of ``6_final.odb`` and
+   lists every net whose pins changed. It lifts do-not-touch only for each move.
+#. ``eco/mfix/route.py`` routes those nets alone, on M2 to M5, in a scratch session read from
+   the DEF, where every other net is held as special wiring that the router cannot move.
+   A routed database keeps its old guides, so lowering the top layer there does not work, and
+   an ordinary incremental route moves neighbours and pushes long wires up to M6 and M7.
+#. ``eco/mfix/splice.py`` writes the routed nets' wiring into the real database op by op. The
+   top is never written from the scratch session, because read from a DEF its core becomes the
+   rows' extent and sign-off's ``frozen`` then reports a changed outline.
+#. Sign off with ``[frozen]`` keeping ``placement``, ``base_layers``, ``pins``, ``pin_order``,
+   ``outline``, ``clock_tree`` and the layers that must not change (M6, M7, V5 and V6 for
+   ``mfix``), with ``logic`` and ``netlist`` free. ``nets_rerouted`` then equals the number of
+   nets that the fix changed (19 for ``mfix``). The own checks compare the layers shape by
+   shape (``eco/mfix/compare_layers.py``), hold the used spares to the mapping
+   (``flow/scripts/check_spares.py --mapping``) and run the router's checker on the fix's nets.
 
 A spare flop already hangs on an ungated leaf of its clock (``clk``, or ``hclk`` in the groups
 near the register slave), with its scan enable and scan links in place. A fix that uses one
 moves its data input from the low tie to the new logic and takes its output from ``QN``, through
-a spare inverter where the true polarity is needed. The scan chains keep their order, so the
-chain listing of the hand-off stays valid.
+a spare inverter where the true polarity is needed, as the synthesized synchronizers do. The scan
+chains keep their order, so the chain listing of the hand-off stays valid.
 
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels, bank first, from the base revision's final
-databases into ``build/handoff/base/``, and ``make REVISION=eco handoff`` writes those of the
-ECO revision into ``build/handoff/eco/``. A missing or stale database of either build is
+databases into ``build/handoff/base/``, ``make REVISION=eco handoff`` writes those of the
+ECO revision into ``build/handoff/eco/``, and ``make REVISION=mfix handoff`` those of the metal
+fix (its top on the ECO revision's banks) into ``build/handoff/mfix/``. A missing or stale database of either build is
 brought up to date by the flow's own rules first. ``HANDOFF_DATABASES`` and
 ``HANDOFF_CONSTRAINTS`` name other folders of databases and SDCs, which are then taken as they
 are. None of these files is committed.

@@ -2,19 +2,25 @@
 
 # Revisions
 # The base revision comes from the flow's own databases and constraints, the 1.0 GHz ECO
-# revision from the ECO databases and their constraints. Either pair of folders can be
-# given on the command line.
+# revision from the ECO databases and their constraints, and the metal fix from its own top
+# on the ECO banks. The folders can be given on the command line.
 REVISION ?= base
 ifeq ($(REVISION),eco)
 HANDOFF_DATABASES ?= build/eco
+HANDOFF_CONSTRAINTS ?= eco/constraints
+else ifeq ($(REVISION),mfix)
+# The metal fix changes the top alone, so its banks are the ECO revision's.
+HANDOFF_DATABASES ?= build/eco
+HANDOFF_TOP_DATABASES ?= build/mfix
 HANDOFF_CONSTRAINTS ?= eco/constraints
 else
 HANDOFF_DATABASES ?= build
 HANDOFF_CONSTRAINTS ?= constraints
 endif
+HANDOFF_TOP_DATABASES ?= $(HANDOFF_DATABASES)
 
 HANDOFF := build/handoff/$(REVISION)
-HANDOFF_SOURCE := $(HANDOFF_DATABASES)/$(LEVEL)
+HANDOFF_SOURCE := $(if $(filter fcu,$(LEVEL)),$(HANDOFF_TOP_DATABASES),$(HANDOFF_DATABASES))/$(LEVEL)
 HANDOFF_LEVEL := $(HANDOFF)/$(LEVEL)
 HANDOFF_TCL := $(FLOW_DIR)/scripts/handoff_views.tcl
 HANDOFF_LOGS := $(HANDOFF_LEVEL)/work
@@ -47,9 +53,8 @@ handoff:
 	  commit="unknown, not a git checkout"; \
 	fi; \
 	echo "commit $$commit" >> $(HANDOFF_MANIFEST)
-	for level in fcu_bank fcu; do \
-	  echo "database $$(sha256sum $(HANDOFF_DATABASES)/$$level/6_final.odb)"; \
-	done >> $(HANDOFF_MANIFEST)
+	echo "database $$(sha256sum $(HANDOFF_DATABASES)/fcu_bank/6_final.odb)" >> $(HANDOFF_MANIFEST)
+	echo "database $$(sha256sum $(HANDOFF_TOP_DATABASES)/fcu/6_final.odb)" >> $(HANDOFF_MANIFEST)
 	cd $(HANDOFF) && find fcu_bank fcu -type f -not -path '*/work/*' | sort | xargs sha256sum >> manifest.txt
 	cat $(HANDOFF_MANIFEST)
 

@@ -1,9 +1,11 @@
-# Spare cell groups of a finished level: present, fixed, unused, and near every register
+# Spare cell groups of a finished level: present, fixed, unused or mapped by a metal fix, and near every register
 import argparse
 import os
 import re
 import sys
+import tomllib
 
+import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -14,7 +16,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("--placed", help="groups as placed (default: BUILD_DIR/reports/spares_placed.txt)")
 parser.add_argument("--report", help="group listing to write")
+parser.add_argument("--start", help="database before a metal fix, for the spares' connections")
+parser.add_argument("--mapping", help="spares that the metal fix uses, with their new connections (TOML)")
 arguments = parser.parse_args()
+if bool(arguments.start) != bool(arguments.mapping):
+    parser.error("--start and --mapping go together")
 
 # Reach of a group
 # The farthest register from the nearest group of its own clock, Manhattan, measured from
@@ -86,6 +92,159 @@ def clock_root(iterm):
     return None, gated
 
 
+def bare(name):
+    return None if name is None else name.replace("\\", "")
+
+
+def find_inst(block, name):
+    return block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
+
+
+def spare_state(block):
+    # Master, place and signal pins' nets of every spare
+    state = {}
+    for inst in block.getInsts():
+        if not inst.getName().startswith(PREFIX):
+            continue
+        pins = {iterm.getMTerm().getName(): bare(iterm.getNet().getName() if iterm.getNet() else None)
+                for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")}
+        state[inst.getName()] = ((inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient(),
+                                  inst.getPlacementStatus()), pins)
+    return state
+
+
+def read_mapping(path):
+    try:
+        with open(path, "rb") as file:
+            mapping = tomllib.load(file)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        check(False, f"cannot read the mapping: {error}")
+        return [], []
+    spares = mapping.get("spare", [])
+    pins = mapping.get("pin", [])
+    for key in sorted(set(mapping) - {"spare", "pin"}):
+        check(False, f"mapping {path}: unknown table {key}")
+    good_spares = []
+    for entry in spares:
+        if not (isinstance(entry.get("instance"), str) and isinstance(entry.get("function"), str)
+                and isinstance(entry.get("pins"), dict) and entry["pins"]
+                and all(isinstance(net, str) for net in entry["pins"].values())):
+            check(False, f"mapping: a [[spare]] needs instance, function and pins with net names: {entry}")
+        else:
+            good_spares.append(entry)
+    good_pins = []
+    for entry in pins:
+        if not all(isinstance(entry.get(key), str) for key in ("instance", "pin", "net", "reason")):
+            check(False, f"mapping: a [[pin]] needs instance, pin, net and reason: {entry}")
+        else:
+            good_pins.append(entry)
+    names = [entry["instance"] for entry in good_spares]
+    for name in sorted({name for name in names if names.count(name) > 1}):
+        check(False, f"mapping names {name} more than once")
+    check(spares or pins, f"mapping {path}: {len(spares)} spares and {len(pins)} other pins")
+    return good_spares, good_pins
+
+
+# Spares of a metal fix
+# A spare is used when any of its signal pins is on another net than in the start. The
+# used spares must be exactly the mapping's, connected as it says, and every spare must
+# keep its master and place.
+mapped = set()
+used_listing = []
+if arguments.mapping:
+    spare_entries, pin_entries = read_mapping(arguments.mapping)
+    mapped = {entry["instance"] for entry in spare_entries}
+    start_block = None
+    if os.path.isfile(arguments.start):
+        start_database = odb.dbDatabase.create()
+        odb.read_db(start_database, arguments.start)
+        if start_database.getChip() is not None:
+            start_block = start_database.getChip().getBlock()
+    check(start_block is not None, f"start database {arguments.start}")
+    before = spare_state(start_block) if start_block is not None else {}
+    after = spare_state(block)
+    check(before, f"{len(before)} spares in the start, {len(after)} in the database")
+
+    for name in sorted(set(before) - set(after)):
+        check(False, f"{name} of the start is missing")
+    for name in sorted(set(after) - set(before)):
+        check(False, f"{name} is not in the start")
+    common = sorted(set(before) & set(after))
+    moved = [name for name in common if before[name][0] != after[name][0]]
+    for name in moved:
+        check(False, f"{name} was {' '.join(map(str, before[name][0]))}, "
+                     f"is {' '.join(map(str, after[name][0]))}")
+    if not moved:
+        check(True, f"{len(common)} spares keep their master, place, orientation and status")
+
+    def changes(name):
+        return [f"{pin} {before[name][1].get(pin)} -> {net}" for pin, net in sorted(after[name][1].items())
+                if before[name][1].get(pin) != net]
+
+    used = {name for name in common if before[name][1] != after[name][1]}
+    unnamed = sorted(used - mapped)
+    unused = sorted(mapped - used)
+    for name in unnamed:
+        check(False, f"{name} is reconnected, but the mapping does not name it: {changes(name)}")
+    for name in unused:
+        if name in after:
+            check(False, f"{name} is named by the mapping, but the database leaves it as in the start")
+        else:
+            check(False, f"{name} is named by the mapping, but is not a spare of the database")
+    if not unnamed and not unused:
+        check(True, f"used spares are exactly the mapping's {len(mapped)}")
+
+    # Connections of the used spares
+    for entry in spare_entries:
+        name = entry["instance"]
+        if name not in after or name not in before:
+            continue
+        faults = []
+        pins = after[name][1]
+        for pin, net in sorted(entry["pins"].items()):
+            if pin not in pins:
+                faults.append(f"has no pin {pin}")
+            elif pins[pin] != bare(net):
+                faults.append(f"{pin} is on {pins[pin]}, not {net}")
+        for pin in sorted(set(pins) - set(entry["pins"])):
+            if pins[pin] != before[name][1].get(pin):
+                faults.append(f"{pin} moved from {before[name][1].get(pin)} to {pins[pin]} unnamed")
+        check(not faults, f"{name} connected as mapped {faults}")
+        used_listing.append(f"{name:<20} {after[name][0][0]:<22} {entry['function']}")
+        for pin in sorted(pins):
+            old, new = before[name][1].get(pin) or "unconnected", pins[pin] or "unconnected"
+            used_listing.append(f"    {pin:<4} {old:<28} -> {new}")
+
+    # Pins of other cells
+    for entry in pin_entries:
+        name, pin, net = entry["instance"], entry["pin"], entry["net"]
+        inst = find_inst(block, name)
+        start_inst = find_inst(start_block, name) if start_block is not None else None
+        if inst is None or start_inst is None:
+            check(False, f"{name}/{pin}: no such instance in both databases")
+            continue
+        if inst.getName().startswith(PREFIX):
+            check(False, f"{name}/{pin}: a spare belongs under [[spare]]")
+            continue
+        iterm = inst.findITerm(pin)
+        start_iterm = start_inst.findITerm(pin)
+        if iterm is None or start_iterm is None:
+            check(False, f"{name}/{pin}: no such pin")
+            continue
+        old = bare(start_iterm.getNet().getName() if start_iterm.getNet() else None)
+        new = bare(iterm.getNet().getName() if iterm.getNet() else None)
+        check(new == bare(net) and old != bare(net), f"{name}/{pin} on {new}, was {old}, mapped to {net}")
+        used_listing.append(f"{name}/{pin}  {old} -> {new}  ({entry['reason']})")
+
+    print("used spare           master                 function")
+    print("\n".join(used_listing))
+    kinds = {}
+    for name in sorted(used):
+        kind = re.sub(rf"^{PREFIX}g\d+_", "", name)
+        kinds[kind] = kinds.get(kind, 0) + 1
+    mix = ", ".join(f"{kind} {count}" for kind, count in kinds.items()) or "none"
+    print(f"note: {len(used)} of {len(after)} spare cells used ({mix}), {len(after) - len(used)} left")
+
 # Groups
 expected = {kind: name for kind, name in FIRST_ROW + SECOND_ROW}
 groups = {}
@@ -152,7 +311,7 @@ for group in sorted(groups):
         tie_net = ties.get("tielo")
         if kind.startswith("flop"):
             data = inst.findITerm("D").getNet()
-            if data is None or data != tie_net:
+            if inst.getName() not in mapped and (data is None or data != tie_net):
                 faults.append(f"{kind} D is on {data.getName() if data else 'nothing'}")
             enable = inst.findITerm("SE").getNet()
             if enable is None or ("scan_en" not in [b.getName() for b in enable.getBTerms()]
@@ -164,8 +323,10 @@ for group in sorted(groups):
             clocks.add(root)
             loads = through_buffers(inst.findITerm("QN").getNet())
             others = [load for load in loads if load[1] != "SI" and not load[1].startswith("scan_out")]
-            if others:
+            if others and inst.getName() not in mapped:
                 faults.append(f"{kind} QN reaches {others[:3]}")
+            continue
+        if inst.getName() in mapped:
             continue
         for iterm in inst.getITerms():
             net = iterm.getNet()
@@ -237,6 +398,9 @@ if arguments.report:
                          f"{farthest[clock]['own'][0]:.1f} um, at most {max_reach:.0f}\n")
         report.write("group        x um    y um  clock cells  um x um      mix\n")
         report.write("\n".join(listing) + "\n")
+        if arguments.mapping:
+            report.write(f"used spares after {os.path.basename(arguments.start)}, as {arguments.mapping} maps them\n")
+            report.write("\n".join(used_listing) + "\n")
 
 print(f"check_spares: {len(failures)} failures")
 sys.exit(1 if failures else 0)

@@ -18,10 +18,15 @@ work="${SCAN_DIR:-build/scan}/$level"
 rm -rf "$work"
 mkdir -p "$work"
 
-# Newest database of a level
+# Build folders
+# A revision built elsewhere, such as the metal fix on the ECO banks, names its own.
+level_dir="${SCAN_LEVEL_DIR:-build/$level}"
+bank_dir="${SCAN_BANK_DIR:-build/fcu_bank}"
+
+# Newest database of a level's folder
 # A later stage counts only while it is not older than the placed database.
 database() {
-  local dir="build/$1"
+  local dir="$1"
   for stage in 6_final 5_route 4_cts; do
     if [ -f "$dir/$stage.odb" ] && [ ! "$dir/3_place.odb" -nt "$dir/$stage.odb" ]; then
       echo "$dir/$stage.odb"
@@ -52,11 +57,11 @@ netlists=("$work/$level.v")
 if [ -n "${NETLIST:-}" ]; then
   cp "$NETLIST" "$work/$level.v"
 else
-  write_netlist "$(database "$level")" "$work/$level.v"
+  write_netlist "$(database "$level_dir")" "$work/$level.v"
 fi
 defines=()
 if [ "$level" = fcu ]; then
-  write_netlist "$(database fcu_bank)" "$work/fcu_bank.v"
+  write_netlist "$(database "$bank_dir")" "$work/fcu_bank.v"
   netlists+=("$work/fcu_bank.v")
   defines+=(+define+SCAN_TOP)
 fi
@@ -82,7 +87,7 @@ if ! yosys -q -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog 
 fi
 
 # Chain table
-python3 tests/scan/chain_table.py "build/$level/reports/scan_chains.txt" "$work/$level.v" "$work/chain_table.svh"
+python3 tests/scan/chain_table.py "$level_dir/reports/scan_chains.txt" "$work/$level.v" "$work/chain_table.svh"
 
 # Simulation
 # The shift itself takes well under a second, so the model is compiled without optimization.
