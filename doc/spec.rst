@@ -778,3 +778,10 @@ M4 and the routes again of wires that end on a gcell line over a pin, and left t
 synthesized netlists as they were (R17). Its base revision is the layout built in R17, which is
 the start of its ECO revision. From here on the base's scripts stay as they are, so that
 ``make`` rebuilds those databases exactly.
+
+Release 1.2 adds one functional change after the freeze, ``STATUS`` bit 2 (*Rieti-FCU
+interface*, section Status), made as a metal-only fix on the 1.0 GHz top, revision ``mfix``
+(R18). The change lives in patches under ``eco/mfix/``, which make applies to copies of ``rtl/``
+and ``tb/`` in the build, so ``rtl/`` stays the frozen RTL of the base and ECO revisions and
+both still rebuild exactly. The fix uses 11 spare cells of two groups and new wires on M2 to M5,
+and leaves every cell, the clock tree and the layers from V5 up as they were.

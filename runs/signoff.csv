@@ -53,3 +53,17 @@ fcu_eco,setup_slack_ns,0.022715
 fcu_eco,synth_cells,10695
 fcu_eco,timed_endpoints,12496
 fcu_eco,wire_length_um,179534
+fcu_mfix,bench_quads_per_kcycle,486
+fcu_mfix,cell_area_um2,2125.84
+fcu_mfix,core_area_um2,82889
+fcu_mfix,die_area_um2,85466.3
+fcu_mfix,excepted_endpoints,828
+fcu_mfix,exceptions,14
+fcu_mfix,hold_slack_ns,0.008015
+fcu_mfix,max_delays_ns,1
+fcu_mfix,period_ns,1
+fcu_mfix,power_mw,217.734
+fcu_mfix,setup_slack_ns,0.02305
+fcu_mfix,synth_cells,10686
+fcu_mfix,timed_endpoints,12502
+fcu_mfix,wire_length_um,179794
