@@ -227,7 +227,8 @@ bench-blend2:
 # ---------------------------------------------------------------------------
 
 # The whole rebuild of both levels, their sign-off runs and every own check, then the ECO
-# revision's rounds, sign-off runs and checks. Each step runs whatever failed before it, and
+# revision's rounds, sign-off runs and checks, then the metal fix revision mfix on the ECO top,
+# its sign-off run, own checks and bench at gate level. Each step runs whatever failed before it, and
 # the target fails at the end if any step failed.
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status.txt
 step = ( $(2) ) && echo "pass  $(1)" >> $(SIGNOFF_STATUS) || echo "FAIL  $(1)" >> $(SIGNOFF_STATUS)
@@ -249,5 +250,7 @@ signoff:
 	$(call step,flat timing,$(MAKE) flat-timing)
 	$(call step,flat timing negative cases,$(MAKE) flat-timing-negative)
 	$(call step,ECO revision at 1.0 GHz,$(MAKE) eco-signoff)
+	$(call step,metal fix revision mfix,$(MAKE) mfix-signoff)
+	$(call step,picture of the metal fix,$(MAKE) LEVEL=fcu mfix-image)
 	cat $(SIGNOFF_STATUS)
 	! grep -q FAIL $(SIGNOFF_STATUS)

@@ -19,7 +19,7 @@ MFIX_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 MFIX_ENV := LEVEL=fcu DESIGN=fcu BUILD_DIR=$(MFIX_DIR) SDC_FUNC=$(MFIX_SDC_FUNC) SDC_SHIFT=$(MFIX_SDC_SHIFT) \
   BLOCK_VIEWS=$(MFIX_BANK)/views BLOCK_GDS=$(MFIX_BANK)/6_final.gds
 
-.PHONY: mfix mfix-level mfix-check mfix-negative mfix-signoff
+.PHONY: mfix mfix-level mfix-check mfix-negative mfix-scan mfix-flat mfix-signoff mfix-image
 
 # The ECO revision of both levels first, then the fix on a copy of its top
 mfix: eco-top
@@ -148,3 +148,11 @@ mfix-signoff: mfix mfix-synth
 	$(call mfix_step,bench fails on release 1.1,$(MAKE) mfix-bench-negative)
 	cat $(MFIX_SIGNOFF_STATUS)
 	! grep -q FAIL $(MFIX_SIGNOFF_STATUS)
+
+# Picture of the fix's wires, used spares, banks and macros
+mfix-image: $(MFIX_DIR)/6_final.odb
+	$(MFIX_ENV) $(PYTHON_EXE) eco/mfix/fix_image.py $(MFIX_DIR)/6_final.def $(MFIX_DIR)/2_wiring.json \
+	  $(MFIX_MAPPING) $(MFIX_REPORTS)/fix.png > $(MFIX_LOGS)/fix_image.log 2>&1 \
+	  || { cat $(MFIX_LOGS)/fix_image.log; exit 1; }
+	grep -v '^Warning: No mapping for layer' $(MFIX_LOGS)/fix_image.log || true
+	test -s $(MFIX_REPORTS)/fix.png
