@@ -154,6 +154,67 @@ Second review
        sign-off port budgets.
      - ``sdc`` and ``slack`` checks of ``fcu`` in ``func``
 
+Late change in metal (release 1.2)
+----------------------------------
+
+These cases come from the plan's review, *Rieti-FCU design review*, section Late change in
+metal, and concern the change of ``STATUS`` bit 2 made with spare cells on the 1.0 GHz top
+(revision ``mfix``, R18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LC-1
+     - The new test reads ``STATUS`` while ``frag_ready`` is held low. Bit 1 then reads 1, but
+       the reference model has no port timing and gives 0, and it cannot compute bit 2, so a
+       whole-word compare fails on a correct design.
+     - serious
+     - During the stall the test checks bits 2 and 1 under a mask within the bound of the
+       interface description's Latencies row (4 ``hclk`` cycles both ways), and compares the
+       whole word with the model only when the unit is idle.
+     - ``test=frag_stall_status`` (``tests/mfix/run.sh``): passes on the new RTL (3,533 reads),
+       on the netlist synthesized from it and on the final netlist of ``mfix`` (4 starts each);
+       fails on release 1.1's RTL (1 of 1) and final netlist (4 of 4), every failure on bit 2
+       (R18)
+   * - LC-2
+     - The core-side flop becomes a port register. If its frozen clock leaf lies more than
+       30 ps from the port registers' mean, or its path from the port misses hold at FF, no
+       metal edit can correct it.
+     - serious
+     - Each candidate was timed on a copy of the 1.0 GHz top before the stage was written, and
+       chosen by clock arrival and hold first, by distance second.
+     - R18, choice of spares: the flops of ``spare_g00`` to ``spare_g03`` lie 2.4 to 5.6 ps from
+       the mean at SS and FF; ``spare_g01`` was taken; hold +1.4 ps with the condition's gates
+       alone, +30.7 ps in the final layout with both buffers; port registers within 23.0 ps
+       at SS, 18.8 ps at FF (``check_final.py``)
+   * - LC-3
+     - An ordinary incremental route moves neighbours and pushes the 190 um crossing up to M6 or
+       M7, and ``[frozen]`` ``layers`` then fails.
+     - serious
+     - Every other net held as special wiring in a scratch session, the fix's 19 nets routed
+       alone on M2 to M5, and the wiring spliced into the real database without reading the top
+       from a DEF.
+     - ``eco/mfix/compare_layers.py`` (``make LEVEL=fcu mfix-check``, negative cases in
+       ``make LEVEL=fcu mfix-negative``): shapes changed on V1 to M5 only, M6, M7, V5 and V6
+       unchanged; sign-off's ``frozen`` passes with ``nets_rerouted`` 19 (R18); the method was
+       first run on a copy of R17's build
+   * - LC-4
+     - ``runs/signoff.csv`` has no row for ``fcu_mfix``, so a single release run from empty has
+       nothing to be recorded against.
+     - moderate
+     - A first run records the new revision, then the release run from an empty folder at the
+       release commit reproduces it.
+     - R18: ``signoff run --record`` on the proving build (a copy of R17's build with the fix
+       made on it, not a full build from empty) gave the rows of ``06625d9``; the release run at
+       ``6650a3c`` from an empty build folder passed ``record`` (16 of 16) and made the same top
+       database, byte for byte
+
 Status in this revision
 -----------------------
 

@@ -227,10 +227,10 @@ Release 1.2 made one such fix, STATUS bit 2 (interface description, section Stat
 1.0 GHz top as the revision ``mfix`` (``make mfix``, R18). It is the model for the next one:
 
 #. Synthesize the corrected RTL (``make mfix-synth``). This netlist is ``files.synth`` for
-   sign-off's ``equiv``, which holds the hand-made patch to it. No tool computes the patch.
-   We drew the changed cone by hand on the frozen netlist's own nets and wrote it into a
-   mapping file (``eco/mfix/spares.toml``): each spare that is used, its function and its new
-   connections, and each pin of another cell that moves to a new net.
+   sign-off's ``equiv``, which holds the patch to it. No tool computes the patch: the changed
+   cone is written on the frozen netlist's own nets into a mapping file
+   (``eco/mfix/spares.toml``): each spare that is used, its function and its new connections,
+   and each pin of another cell that moves to a new net.
 #. Time the candidates first. A spare flop's clock arrival is fixed by the frozen tree, so a
    flop that becomes a port register must already lie within 30 ps of the clock's mean, and
    its hold at FF must be met with the gates of its group (each has one BUFx2 and one BUFx4).
@@ -249,6 +249,28 @@ Release 1.2 made one such fix, STATUS bit 2 (interface description, section Stat
    nets that the fix changed (19 for ``mfix``). The own checks compare the layers shape by
    shape (``eco/mfix/compare_layers.py``), hold the used spares to the mapping
    (``flow/scripts/check_spares.py --mapping``) and run the router's checker on the fix's nets.
+
+The release run of 1.2 (R18, ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` at
+``6650a3c`` from an empty build folder, 2 h 34 min for all three revisions) gave these figures
+for the fix:
+
+- spares: 11 of the top's 252 (``spare_g01``: NAND2, NOR2, BUFx2, BUFx4, flop, inverter;
+  ``spare_g12``: two flops, two inverters, OAI21), 241 left; 0 cells added, removed, resized or
+  moved; 1 pin of another cell moved (``wire3820/A``);
+- candidates for the core-side flop, timed on a copy of the 1.0 GHz top: the four ``clk``
+  groups nearest the fragment port lie 2.4 to 5.6 ps from the clock's mean at SS and FF, so
+  distance decided (``spare_g01``, 16.4 um from the NOR2 that makes ``frag_ready``); hold at FF
+  with the condition's two gates alone read +1.4 ps, and +30.7 ps with both buffers in series;
+- nets: 19 changed and routed, 19 counted by sign-off's ``nets_rerouted``; 15,053 other nets
+  held; the detailed route ended with 0 violations;
+- layers: shapes changed on V1 to M5 only (M5 and V4 lost 1 and 2 shapes of ``_02542_``,
+  which now stays on M2 and M3); M6, M7, V5 and V6 unchanged; the router's checker found the
+  start's 98 markers and none on a net of the fix; the power grid is shape for shape the start's;
+- timing: sign-off setup +23.1 ps at SS, hold +8.0 ps at FF; flat timing with the ECO banks
+  +18.4 ps at SS and +8.0 ps at FF; the new paths from +330.5 ps (``frag_valid`` to the core
+  register) to +2,313.0 ps at SS and from +25.5 ps to +142.7 ps at FF; the top's 362 port
+  registers within 23.0 ps of the clock's mean at SS and 18.8 ps at FF;
+- power at TT 217.73 mW, the same as the ECO revision to two places.
 
 A spare flop already hangs on an ungated leaf of its clock (``clk``, or ``hclk`` in the groups
 near the register slave), with its scan enable and scan links in place. A fix that uses one

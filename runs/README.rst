@@ -259,6 +259,16 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0
      - 2,126 (14,327 cells)
      - R17
+   * - release 1.2, metal fix mfix on the 1.0 GHz top (11 spares, 19 nets on M2 to M5)
+     - fcu
+     - GDS, full sign-off with --release (PASS)
+     - 0 (worst +23.1)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 2,126 (14,327 cells)
+     - R18
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation

@@ -17,6 +17,80 @@ and 2, and the spare-cell groups in orange (drawn 1.5 um larger than they are). 
 `flow/scripts/layout_image.py` from the placed DEF; on the final DEF the fill covers every row.
 `doc/images/fcu_bank_place.png` shows the bank, with its 22 groups east of the SRAMs.
 
+## Release 1.2
+
+Release 1.2 adds `STATUS` bit 2, which reads 1 while the fragment port is held back
+(interface description, section Status), as a fix after tapeout would be made: in metal alone,
+on the 1.0 GHz top, with the spare cells of release 1.1. The new revision is called `mfix`. The
+base and ECO revisions are those of 1.1 and rebuild unchanged, `rtl/`, `tb/` and `model/` are
+1.1's (the change is a patch under `eco/mfix/` that make applies to copies in the build), and
+the locked limits are the same.
+
+Release 1.2 is commit `6650a3c`, and its layouts were built there: one `make signoff THREADS=12
+SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder built the base revision,
+the ECO revision and the metal fix, signed off all five levels with `--release`, and passed
+every step, own checks and negative cases included, in 2 h 34 min (R18). Its four databases of
+1.1 are byte for byte those of R17, and the fix's top that of the first run which recorded it.
+
+| Revision | Level | Verdict (`--release`) | Setup at SS | Hold at FF | Power at TT | Run |
+|---|---|---|---|---|---|---|
+| base, 960 MHz | `fcu_bank` | SIGNOFF PASS, 29 checks | +135.1 ps | +4.9 ps | 42.14 mW | R18 |
+| base, 960 MHz | `fcu` | SIGNOFF PASS, 30 checks | +43.5 ps | +8.0 ps | 211.69 mW | R18 |
+| ECO, 1.0 GHz | `fcu_bank_eco` | SIGNOFF PASS, 30 checks | +93.4 ps | +4.9 ps | 43.35 mW | R18 |
+| ECO, 1.0 GHz | `fcu_eco` | SIGNOFF PASS, 31 checks | +22.7 ps | +8.0 ps | 217.73 mW | R18 |
+| metal fix `mfix`, 1.0 GHz | `fcu_mfix` | SIGNOFF PASS, 31 checks | +23.1 ps | +8.0 ps | 217.73 mW | R18 |
+
+The base and ECO figures equal R17's (slack, hold, power, cell area 3,564.0 and 2,125.8 um2).
+The power of a top counts each bank at its own run's figure. `fcu_mfix`'s `[frozen]` passes
+with 0 cells added, removed, moved and resized, and `equiv` and `rtl` pass.
+
+![Metal fix of release 1.2](doc/images/mfix_fix.png)
+
+The picture shows the top of `mfix` with the fix's wires by layer (M2 blue, M3 red, M4 green;
+no M5 wire is left), drawn 1 um wide, and its 11 used spares in orange (drawn 2 um larger than
+they are): `spare_g01` at the south end of the column, beside the fragment port, and `spare_g12`
+west of the column at mid height, beside the register slave, with the read data's wire to the
+first repeater of `ahb_rdata[2]` in the channel between banks 0 and 2. Banks are green and the
+SRAMs dark blue. It is made by `eco/mfix/fix_image.py` (`make LEVEL=fcu mfix-image`) from the
+final DEF and the route's wiring listing, in the release run.
+
+The fix's figures (R18):
+
+| Figure | Value |
+|---|---|
+| Spares used | 11 of 252: `spare_g01` NAND2, NOR2, BUFx2, BUFx4, one flop, one inverter; `spare_g12` both flops, both inverters, OAI21 |
+| Spares left | 241: 12 in `spare_g01`, 13 in `spare_g12`, all 18 in each of the other 12 groups |
+| Cells added, removed, moved, resized | 0, 0, 0, 0 (sign-off's `frozen` and `eco/count_changes.py`) |
+| Nets touched | 19 (8 new, 11 whose pins changed), listed by `eco/mfix/connect.py` |
+| Nets rerouted (sign-off's `nets_rerouted`) | 19, the same nets |
+| Layers changed | V1, M2, V2, M3, V3, M4 (shapes added 683, removed 262 over these six), V4 and M5 (2 and 1 shapes removed, on `_02542_`); M1, V5, M6, V6 and M7 unchanged |
+| Power at TT | 217.73 mW (sign-off's `power`), as the ECO revision |
+| Wire length | 179,794 um (ECO revision 179,534 um) |
+| Port registers against the clock's mean | within 23.0 ps at SS, 18.8 ps at FF (362 registers; bound 30 ps) |
+
+The fix uses 11 of the top's 252 spare cells: a NAND2, a NOR2, both buffers, a flop and an
+inverter of `spare_g01` beside the fragment port, and both flops, both inverters and the OAI21
+of `spare_g12` beside the register slave. `eco/mfix/spares.toml` maps each one to its function
+and connections. It adds, removes, moves and resizes no cell, and only the 19 nets whose pins
+changed are routed again, on M2 to M5, in a scratch session where every other net is held as
+special wiring. Sign-off's `frozen` keeps ports, pins, pin order, outline, placement, the base
+layers, the clock tree and the layers M6, M7, V5 and V6, and counts 19 rerouted nets, the same
+19 that the fix changed. `eco/mfix/compare_layers.py` shows shapes changed on V1 to M5 only.
+`equiv` proves the hand-made patch equal to the netlist synthesized from the new RTL, and `rtl`
+to the new RTL. R18 gives the choice of spares, the route and every figure; the integration
+notes give the method for the next fix.
+
+The new paths, on the final database with its parasitics:
+
+| Path | Setup at SS | Hold at FF |
+|---|---|---|
+| `frag_valid` to the core register (`spare_g01_flop_0`, a port register) | +330.5 ps | +30.7 ps |
+| core reset to the core register | +543.0 ps | +142.7 ps |
+| core register to the first synchronizer stage (bound 1 core period) | +770.2 ps | no check (asynchronous) |
+| first to second synchronizer stage | +2,313.0 ps | +25.5 ps |
+| second stage to `ahb_rdata[2]` | +955.0 ps | +91.6 ps |
+| `phase_select[STATUS]` to `ahb_rdata[2]` | +843.2 ps | +138.9 ps |
+
 ## Release 1.1
 
 Release 1.1 is commit `838e801`. It adds spare cells to both levels, so that a fix after tapeout
@@ -84,9 +158,8 @@ buffers from the flow's final report):
 | Hold buffers | 1,105 | 1,111 | 815 | 1,105 |
 
 The spares' own area is 1.5% and 1.6% of 1.0's cell area. Leakage reads the same in both
-releases to the three places that R16's record kept (1.1: 0.8034 mW and 0.6624 mW). The top's hold buffers rose by 290, of which the spares' 28
-flops and their scan links account for a small part; the rest was not traced to a cause in this
-session (open items). The bank's worst hold at FF is a scan input port path at +4.9 ps, which
+releases to the three places that R16's record kept (1.1: 0.8034 mW and 0.6624 mW). The top's hold buffers rose by 290; release 1.2 traced the
+cause (R18 and the open items below). The bank's worst hold at FF is a scan input port path at +4.9 ps, which
 the flow's own report reads at +8.0 ps.
 
 ## Releases
@@ -95,10 +168,14 @@ the flow's own report reads at +8.0 ps.
 |---|---|---|---|
 | 1.0 | `9a73f82` | R16 | both revisions signed off with `--release`, hand-off views of both |
 | 1.1 | `838e801` (layouts built at `9bd900e`) | R17 | spare cells, incremental routes, trunk rule below M4, boundary balance on flat timing |
+| 1.2 | `6650a3c` | R18 | revision `mfix`: `STATUS` bit 2 in metal alone on the 1.0 GHz top; base and ECO revisions as in 1.1; trace of the top's hold buffers |
 
 Release 1.0 stays buildable: one `make signoff THREADS=12 SIGNOFF_FLAGS=--release` from a clean
 checkout of `9a73f82` with an empty build folder built both levels, signed off both revisions
 at every level with `--release` and ran every own script (R16). Its figures are in R16.
+Release 1.2's run, the same command at `6650a3c`, rebuilds release 1.1's four databases byte for
+byte and adds the metal fix (R18); `make handoff REVISION=mfix` then writes the fix's hand-off
+views.
 
 ## RTL and netlist freeze
 
@@ -124,8 +201,9 @@ SRAM, and power and IR drop, rest on the SRAMs' typical-only views and are estim
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +135.1 ps, hold +4.9 ps; top: setup +43.5 ps, hold +8.0 ps | R17 |
-| Core clock, ECO revision | 1.0 GHz | bank: setup +93.4 ps, hold +4.9 ps; top: setup +22.7 ps, hold +8.0 ps; one round at each level, which found no path below its margin and changed 0 instances (0.00% of the base instances) | R17 |
+| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +135.1 ps, hold +4.9 ps; top: setup +43.5 ps, hold +8.0 ps | R17; R18 gives the same |
+| Core clock, ECO revision | 1.0 GHz | bank: setup +93.4 ps, hold +4.9 ps; top: setup +22.7 ps, hold +8.0 ps; one round at each level, which found no path below its margin and changed 0 instances (0.00% of the base instances) | R17; R18 gives the same |
+| Metal fix `mfix` (release 1.2) | `STATUS` bit 2 at 1.0 GHz, in metal alone | setup +23.1 ps at SS, hold +8.0 ps at FF (sign-off); spares only, 0 cells added, removed, moved or resized, 19 nets rerouted on M2 to M5, M6, M7, V5 and V6 unchanged; flat timing +18.4 ps at SS, +8.0 ps at FF | R18 |
 | Flat timing across the hierarchy | no negative slack | 960 MHz: setup +39.1 ps at SS, hold +8.0 ps at FF, both modes; 1.0 GHz (ECO netlists): setup +18.3 ps at SS, hold +8.0 ps at FF, both modes | R17 |
 | Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03, every sign-off run |
 | Testbench | every run passes on the RTL and the netlists | every run at both levels, RTL and gate level | R17 |
@@ -141,21 +219,31 @@ SRAM, and power and IR drop, rest on the SRAMs' typical-only views and are estim
 | Boundary registers against the banks' registers | balanced (our bound: 30 ps, judged on flat timing) | flat: the banks' registers are 10.3 ps earlier to 21.4 ps later than the top registers facing them at SS, 3.1 ps earlier to 22.8 ps later at FF | R17 |
 | Static IR drop | 2.5% in all, 1.25% per level | bank 0.67%, top 0.88% | R17 |
 | DRC, LVS | clean | 0 DRC and LVS passing at both levels and both revisions. Sign-off's `drc` checks a sample of the die's windows of at most 10 um: 36 of the bank's 143 and 178 of the top's 888 in a run; over the release run and the further draws 82 of 143 (bank) and 425 of 888 (top) | R17 |
-| Sign-off | SIGNOFF PASS at every level | every level of both revisions, with `--release` | R17 |
+| Sign-off | SIGNOFF PASS at every level | every level of both revisions, with `--release` (R17); the metal fix `fcu_mfix`, with `--release` (R18) | R17, R18 |
 
 `BLEND_SAMPLES` is 4, the plan's value, because only 4 meets the locked throughput goal (R01).
 At 2 the bench passes and gives 367 quads per 1,000 cycles (`make bench-blend2`, R13).
 
 ## Open items
 
-Nothing of the two revisions' sign-off is open, and `signoff/pending` is empty. These
+Nothing of the three revisions' sign-off is open, and `signoff/pending` is empty. These
 weaknesses are known and stay listed:
 
-- The top's hold buffers rose from 815 (R16) to 1,105 (R17). By the class of pin they serve
-  (`flow/scripts/hold_report.tcl`) they are 758 on register D pins (504 in R13's breakdown of
-  the same 815), 168 on scan links (110) and 179 on SRAM inputs (201). The spares' 28 flops and
-  their scan links explain a few of them; the cause of the rest, most of it on the registers
-  behind the fragment inputs and the join registers, was not traced in this session.
+- The top's hold buffers rose from 815 (R16) to 1,105 (R17); release 1.2 traced the rise
+  (R18, `flow/scripts/hold_compare.sh`). R16's databases were gone, so 1.0's top was built
+  again at `9a73f82`: it came out with 725 hold buffers, not R16's 815, and the cause of that
+  difference was not found. Against that rebuild, 1.1's top has 380 more. 201 of them serve the
+  121 registers `u_join.g_lane[1].u_lane.pixel_color[*]`, which take bank 1's drained colors
+  and had none before: the tree of 1.1 clocks those registers 22.4 ps later at the tree stage
+  (median; lanes 0, 2 and 3 within 1.3 ps of 1.0), while the launch at bank 1's clock pin did
+  not move, so paths that had 22.9 ps of hold slack (median) in 1.0 fell short before their
+  buffers. 68 more serve
+  `push_data` from `frag_color`, 52 scan links and 44 SRAM inputs, where the top clock's mean
+  came 5.1 ps later (235.3 against 230.2 ps at FF) and the capture arrival moved with it. 314 of
+  the 380 are added at the tree stage (611 against 925). For the next base revision the tree builder
+  should hold each join lane's registers to the arrival of its bank's clock pin, as
+  `flow/fcu/cts.tcl` already does for early port registers; this should keep most of lane 1's
+  201 buffers off. It was neither tried nor applied, since it would change the 1.1 layouts.
 - The top's port registers lie within 22.9 ps of their mean at SS (14.1 ps in R16), still
   inside the specification's 30 ps; the earliest is `u_join.g_lane[0].u_lane.pixel_color[8]_reg`.
 - The bank's worst hold at FF fell from +8.0 ps to +4.9 ps in sign-off, on the scan input
@@ -178,6 +266,18 @@ weaknesses are known and stay listed:
   the bank bench catches (R11), survive there: the bank reads 28 of 30 and 17 of 20 at a
   release, still above the bars. Survivors 12, 92 and 96 cannot be caught at the bank's ports
   (R11), and the top's survivor 5 cannot be caught through the top (R11).
+- Release 1.2's first run, which recorded `fcu_mfix` in `runs/signoff.csv`, was made on a copy
+  of R17's build with the fix made on it, not as a full build from an empty folder; the
+  release run from empty at `6650a3c` then passed `record` and made the same fix database byte
+  for byte (R18).
+- Sign-off allows at most 12 bench runs, so the new test `frag_stall_status` shares a run with
+  the register test in `designs/fcu_mfix.json` (`+test=ahb,frag_stall_status`). CI runs it at
+  RTL alone; the synthesized and final netlists are simulated in the release run.
+- The new revision's core-side register `spare_g01_flop_0` meets hold at FF by +30.7 ps only
+  with both of its group's buffers in series; with the condition's gates alone it read
+  +1.4 ps. `spare_g01` has no buffer left for a later fix.
+- The top's mutant survivor 5 (`u_bank3.frag_stall` stuck at 0) survives in `fcu_mfix` as in
+  the other top runs.
 - Every figure on a path through an SRAM, and power and IR drop, rest on typical-only SRAM
   views and are estimates (`doc/integration.rst`, Estimates and open items).
 
@@ -196,6 +296,8 @@ been seen to fail on a bad copy of a real input (`make check-negative`, `make fl
 | Four-state reset simulation | `tests/xcheck/run.sh` (`make test-xcheck`) | RTL, in CI |
 | ECO change count against the 3% budget, power grid unchanged | `eco/count_changes.py`, `eco/check_grid.py` (`make LEVEL=... eco-check`, negative cases `make eco-negative`) | each ECO level |
 | Bench with the blender at two samples a cycle | `tests/blend2/run.sh` (`make bench-blend2`) | RTL |
+| Metal fix: no marker of the router's checker on the fix's nets, shapes by layer against the start with M6, M7, V5 and V6 frozen, used spares exactly the mapping's and every other as in 1.1, change count, power grid, final checks, slack of the new paths | `eco/mfix/route_check.tcl`, `eco/mfix/compare_layers.py`, `flow/scripts/check_spares.py --mapping`, `eco/count_changes.py`, `eco/check_grid.py`, `flow/scripts/check_final.py`, `eco/mfix/new_paths.tcl` (`make LEVEL=fcu mfix-check`, negative cases `make LEVEL=fcu mfix-negative`) | `mfix` |
+| New test of `STATUS` bit 2 at RTL, on the synthesized and final netlists, and failing on 1.1's RTL and final netlist | `tests/mfix/run.sh` (`make mfix-bench`, `mfix-bench-synth`, `mfix-bench-gate`, `mfix-bench-negative`) | `mfix`, at RTL in CI |
 
 ## Layout of the repository
 
@@ -211,7 +313,7 @@ been seen to fail on a bad copy of a real input (`make check-negative`, `make fl
 | `signoff/` | sign-off configuration per level, the locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface description, integration notes, design review |
-| `eco/` | the ECO revision at 1.0 GHz: its constraints, the round script, the change count and grid comparison, its make targets |
+| `eco/` | the ECO revision at 1.0 GHz: its constraints, the round script, the change count and grid comparison, its make targets; `eco/mfix/` the metal fix of release 1.2: the RTL and bench patches, the spare mapping, the connect, route and splice scripts, its checks and make targets |
 | `runs/` | the table of runs and the records of runs that decided something |
 
 ## Tools
@@ -233,7 +335,9 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/p
 | `make scan-sim` | the scan shift simulation of every chain at both levels |
 | `make eco-top` | the ECO revision at 1.0 GHz: the bank's rounds, its views, then the top's rounds on them |
 | `make eco-signoff` | the ECO revision's sign-off at both levels, its own checks and flat timing at 1.0 GHz |
-| `make handoff` (`REVISION=eco` for the ECO revision) | the hand-off views of both levels and a manifest in `build/handoff/` |
+| `make handoff` (`REVISION=eco` for the ECO revision, `REVISION=mfix` for the metal fix) | the hand-off views of both levels and a manifest in `build/handoff/` |
+| `make mfix` | the metal fix on a copy of the 1.0 GHz top (after `make eco-top`) |
+| `make mfix-signoff` (`SIGNOFF_FLAGS=--release` for a release run) | the metal fix, its synthesized netlist, its sign-off run and every own check of the revision; fails at the end if any step failed (`build/signoff/mfix_status.txt`) |
 | `make bench-blend2` | the top bench with the banks at `BLEND_SAMPLES` = 2 |
 
 The flow's stages are synthesis, floorplan, global placement, spare cells, scan stitching,
