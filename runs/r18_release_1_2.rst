@@ -343,7 +343,13 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of ``6650a3c`` with an empty ``HOME`` (under ``nice``, beside the
-hand-off run): CI_RESULT.
+hand-off run) ran ``make test THREADS=8`` to the end with exit 0 in 8 min 37 s: model tests
+(20 passed), four-state reset simulation, ``signoff run --only lock,design,bench,mutants,coverage``
+at both levels (PASS; ``lock`` not applicable without the lock folder), the new test at RTL
+(3,533 reads, bit 2 set and cleared 2.65 ``hclk`` cycles after the port), the bank flow through
+scan stitching with its checks and negative cases, and the early runs (``SIGNOFF PARTIAL``, as
+an early run is meant to end). The commits after ``6650a3c`` change documents and add the trace
+scripts, which no test runs.
 
 Open
 ----
