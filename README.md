@@ -49,8 +49,8 @@ with 0 cells added, removed, moved and resized, and `equiv` and `rtl` pass.
 The picture shows the top of `mfix` with the fix's wires by layer (M2 blue, M3 red, M4 green;
 no M5 wire is left), drawn 1 um wide, and its 11 used spares in orange (drawn 2 um larger than
 they are): `spare_g01` at the south end of the column, beside the fragment port, and `spare_g12`
-west of the column at mid height, beside the register slave, with the read data's wire to the
-first repeater of `ahb_rdata[2]` in the channel between banks 0 and 2. Banks are green and the
+in the channel between banks 0 and 2, beside the register slave, from which the read data's
+wire runs west in that channel to the first repeater of `ahb_rdata[2]`. Banks are green and the
 SRAMs dark blue. It is made by `eco/mfix/fix_image.py` (`make LEVEL=fcu mfix-image`) from the
 final DEF and the route's wiring listing, in the release run.
 
@@ -76,7 +76,7 @@ changed are routed again, on M2 to M5, in a scratch session where every other ne
 special wiring. Sign-off's `frozen` keeps ports, pins, pin order, outline, placement, the base
 layers, the clock tree and the layers M6, M7, V5 and V6, and counts 19 rerouted nets, the same
 19 that the fix changed. `eco/mfix/compare_layers.py` shows shapes changed on V1 to M5 only.
-`equiv` proves the hand-made patch equal to the netlist synthesized from the new RTL, and `rtl`
+`equiv` proves the patch equal to the netlist synthesized from the new RTL, and `rtl`
 to the new RTL. R18 gives the choice of spares, the route and every figure; the integration
 notes give the method for the next fix.
 
