@@ -164,15 +164,17 @@ the flow's own report reads at +8.0 ps.
 
 ## Releases
 
-| Release | Commit | Run | Contents |
-|---|---|---|---|
-| 1.0 | `9a73f82` | R16 | both revisions signed off with `--release`, hand-off views of both |
-| 1.1 | `838e801` (layouts built at `9bd900e`) | R17 | spare cells, incremental routes, trunk rule below M4, boundary balance on flat timing |
-| 1.2 | `6650a3c` | R18 | revision `mfix`: `STATUS` bit 2 in metal alone on the 1.0 GHz top; base and ECO revisions as in 1.1; trace of the top's hold buffers |
+| Release | Commit | Run | Contents | How to build |
+|---|---|---|---|---|
+| 1.0 | `9a73f82` | R16 | both revisions signed off with `--release`, hand-off views of both | `make signoff THREADS=12 SIGNOFF_FLAGS=--release` on a clean checkout of `9a73f82`, empty build folder; `make handoff`, `make handoff REVISION=eco` |
+| 1.1 | `838e801` (layouts built at `9bd900e`) | R17 | spare cells, incremental routes, trunk rule below M4, boundary balance on flat timing | `make signoff THREADS=12 SIGNOFF_FLAGS=--release` on a clean checkout of `838e801`, empty build folder (the run from empty at 1.2's `6650a3c` made 1.1's four databases byte for byte); `make handoff`, `make handoff REVISION=eco` |
+| 1.2 | `6650a3c` | R18 | revision `mfix`: `STATUS` bit 2 in metal alone on the 1.0 GHz top; base and ECO revisions as in 1.1; trace of the top's hold buffers | `make signoff THREADS=12 SIGNOFF_FLAGS=--release` on a clean checkout of `6650a3c`, empty build folder; then `make handoff REVISION=mfix` (and the two above for the base and ECO views) |
 
 Release 1.0 stays buildable: one `make signoff THREADS=12 SIGNOFF_FLAGS=--release` from a clean
 checkout of `9a73f82` with an empty build folder built both levels, signed off both revisions
 at every level with `--release` and ran every own script (R16). Its figures are in R16.
+A rebuild of 1.0's top at `9a73f82` in R18 did not give R16's database: 725 hold buffers
+against 815, for a cause not found (open items).
 Release 1.2's run, the same command at `6650a3c`, rebuilds release 1.1's four databases byte for
 byte and adds the metal fix (R18); `make handoff REVISION=mfix` then writes the fix's hand-off
 views.
