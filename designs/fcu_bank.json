@@ -2,6 +2,7 @@
   "top": "fcu_bank",
   "files": [
     "rtl/common/fcu_clock_gate.sv",
+    "rtl/common/fcu_macro_clock_gate.sv",
     "rtl/common/fcu_ram_256x32.sv",
     "rtl/common/fcu_ram_256x128.sv",
     "rtl/common/fcu_regfile_128x64.sv",
@@ -46,7 +47,7 @@
       "+test=tile_end_stall",
       "+test=core_reset +seed=7",
       "+test=fabric_reset +seed=11",
-      "+test=ahb +seed=13",
+      "+test=ahb,frag_stall_status +seed=13",
       "+test=random +seed=17",
       "+test=model_vectors"
     ]

@@ -345,7 +345,8 @@ module fcu_bank #(
   assign meta_read_addr = drain_active ? drain_meta_read_addr : pipe_meta_read_addr;
 
   fcu_regfile_128x64 u_meta (
-    .clk   (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .wen   (meta_write),
     .waddr (meta_write_addr),
     .wdata (meta_write_data),
@@ -361,7 +362,8 @@ module fcu_bank #(
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     fcu_ram_256x32 u_color (
-      .clk   (clk),
+      .clk         (clk),
+      .test_enable (scan_en),
       .ce    (pipe_slot_enable[slot] || drain_fetch),
       .we    (pipe_slot_write[slot]),
       .addr  (slot_addr),
@@ -383,7 +385,8 @@ module fcu_bank #(
   end
 
   fcu_ram_256x128 u_tile (
-    .clk   (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .ce    (tile_read || tile_write || drain_fetch),
     .we    (tile_write),
     .addr  (tile_addr),

@@ -22,7 +22,8 @@ module fcu_control (
   input  logic [11:0] event_occluded,
   input  logic [3:0]  event_evict,
   input  logic        status_tile_open,
-  input  logic        status_busy
+  input  logic        status_busy,
+  input  logic        status_stall
 );
 
   logic [31:0] fabric_clear_color;
@@ -43,6 +44,8 @@ module fcu_control (
   logic [31:0] evictions;
   logic [1:0]  core_status;
   logic [1:0]  fabric_status;
+  logic        core_stall;
+  logic        fabric_stall;
 
   fcu_control_slave u_slave (
     .hclk             (hclk),
@@ -68,7 +71,7 @@ module fcu_control (
     .command_read     (command_read),
     .command_index    (command_index),
     .command_value    (command_value),
-    .status           (fabric_status)
+    .status           ({fabric_stall, fabric_status})
   );
 
   fcu_control_settings u_settings (
@@ -134,6 +137,23 @@ module fcu_control (
     .rst_n (1'b1),
     .d     (core_status),
     .q     (fabric_status)
+  );
+
+  // Stall bit, crossed like the status bits. frag_valid has no meaning during a core reset,
+  // while frag_ready is held low, so the register stays clear until the core leaves reset.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_stall <= 1'b0;
+    end else begin
+      core_stall <= status_stall;
+    end
+  end
+
+  fcu_sync #(.WIDTH(1)) u_stall_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_stall),
+    .q     (fabric_stall)
   );
 
 endmodule

@@ -31,7 +31,7 @@ module fcu_control_slave (
   output logic [1:0]  command_index,
   output logic [31:0] command_value,
 
-  input  logic [1:0]  status
+  input  logic [2:0]  status
 );
 
   localparam int CLEAR_COLOR      = 0;
@@ -158,7 +158,7 @@ module fcu_control_slave (
   assign clear_color_data = phase_select[CLEAR_COLOR] ? clear_color : 32'd0;
   assign mode_data = phase_select[MODE] ? {30'd0, mode} : 32'd0;
   assign counter_data = counter_phase ? read_value : 32'd0;
-  assign status_data = phase_select[STATUS] ? {30'd0, status} : 32'd0;
+  assign status_data = phase_select[STATUS] ? {29'd0, status} : 32'd0;
   assign ahb_rdata = clear_color_data | mode_data | counter_data | status_data;
 
   // Handshake rules

@@ -62,6 +62,7 @@ module fcu (
   logic tile_drained;
   logic status_tile_open;
   logic status_busy;
+  logic status_stall;
 
   logic         write_valid;
   logic [7:0]   write_quad;
@@ -131,6 +132,7 @@ module fcu (
   fcu_quad_fifo u_fifo (
     .clk        (clk),
     .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
     .push_valid (push_valid),
     .push_data  (push_data),
     .pop        (pop),
@@ -298,6 +300,7 @@ module fcu (
   fcu_writeback u_writeback (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .drain_allocate   (drain_allocate),
     .allocate_resolve (tile_resolve),
     .buffer_free      (buffer_free),
@@ -312,6 +315,9 @@ module fcu (
     .wb_last          (wb_last),
     .status_busy      (status_busy)
   );
+
+  // Fragment port held back
+  assign status_stall = frag_valid & ~frag_ready;
 
   // Bank events
   always_ff @(posedge clk) begin
@@ -350,7 +356,8 @@ module fcu (
     .event_occluded   (event_occluded),
     .event_evict      (event_evict),
     .status_tile_open (status_tile_open),
-    .status_busy      (status_busy)
+    .status_busy      (status_busy),
+    .status_stall     (status_stall)
   );
 
 endmodule

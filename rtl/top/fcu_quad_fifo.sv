@@ -7,6 +7,7 @@
 module fcu_quad_fifo (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   input  logic         push_valid,
   input  logic [187:0] push_data,
@@ -67,7 +68,8 @@ module fcu_quad_fifo (
 
   for (genvar word = 0; word < 3; word++) begin : g_word
     fcu_regfile_64x64 u_regfile (
-      .clk   (clk),
+      .clk         (clk),
+      .test_enable (scan_en),
       .wen   (sram_write),
       .waddr (write_pointer),
       .wdata (write_word[64*word +: 64]),

@@ -7,6 +7,7 @@
 module fcu_writeback (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   input  logic         drain_allocate,
   input  logic         allocate_resolve,
@@ -150,7 +151,8 @@ module fcu_writeback (
     assign address = fill_select ? write_quad : read_quad;
 
     fcu_ram_256x128 u_ram (
-      .clk   (clk),
+      .clk         (clk),
+      .test_enable (scan_en),
       .ce    (fill_select | read_select),
       .we    (fill_select),
       .addr  (address),

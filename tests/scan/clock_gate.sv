@@ -19,3 +19,23 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable;
 
 endmodule
+
+// Macro clock gate, the same latch with a stronger output
+module ICGx5_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
