@@ -1,21 +1,18 @@
 # Hand-off views of both levels for chip integration
 
 # Revisions
-# The base revision comes from the flow's own databases and constraints, the 1.0 GHz ECO
-# revision from the ECO databases and their constraints, and the metal fix from its own top
-# on the ECO banks. The folders can be given on the command line.
+# The base revision comes from the flow's own databases and constraints, and the 1.0 GHz ECO
+# revision from the ECO databases and their constraints. The folders can be given on the
+# command line, the top's apart from the bank's for a revision that changes the top alone.
 REVISION ?= base
 ifeq ($(REVISION),eco)
 HANDOFF_DATABASES ?= build/eco
 HANDOFF_CONSTRAINTS ?= eco/constraints
-else ifeq ($(REVISION),mfix)
-# The metal fix changes the top alone, so its banks are the ECO revision's.
-HANDOFF_DATABASES ?= build/eco
-HANDOFF_TOP_DATABASES ?= build/mfix
-HANDOFF_CONSTRAINTS ?= eco/constraints
-else
+else ifeq ($(REVISION),base)
 HANDOFF_DATABASES ?= build
 HANDOFF_CONSTRAINTS ?= constraints
+else ifeq ($(and $(HANDOFF_DATABASES),$(HANDOFF_CONSTRAINTS)),)
+$(error handoff: revision $(REVISION) is not built by this tree; name HANDOFF_DATABASES and HANDOFF_CONSTRAINTS)
 endif
 HANDOFF_TOP_DATABASES ?= $(HANDOFF_DATABASES)
 

@@ -1,6 +1,6 @@
-# Timing of the paths that the fix made, at one corner, on its final database
+# Timing of the paths that a fix made, at one corner, on its final database
 
-set corner $::env(MFIX_CORNER)
+set corner $::env(FIX_CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
@@ -13,19 +13,23 @@ foreach vt $::env(VT_LIST) {
 foreach macro $::env(MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
-read_liberty $::env(BLOCK_VIEWS)/fcu_bank_$corner.lib
-read_db $::env(MFIX_DB)
-read_spef $::env(MFIX_SPEF)
+foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {
+  read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
+}
+read_db $::env(FIX_DB)
+read_spef $::env(FIX_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # Paths
-# Setup at SS and hold at FF. The crossing has no hold check, since the SDC cuts hold
-# between the clocks, so it is listed at SS only.
+# FIX_PATHS is a Tcl file of path_slack calls, one for each path that the fix made, which
+# may test $delay for a path that has only one check. Setup is checked at SS and hold at FF.
 set delay [expr {$corner eq "SS" ? "max" : "min"}]
 set failures 0
+set checked 0
 proc path_slack {label args} {
+  incr ::checked
   set paths [find_timing_paths {*}$args -path_delay $::delay]
   if {![llength $paths]} {
     puts "FAIL $::corner $label: no path"
@@ -42,16 +46,11 @@ proc path_slack {label args} {
     [get_full_name [get_property $path startpoint]]]
 }
 
-path_slack "frag_valid to core_stall" -from [get_ports frag_valid] -to spare_g01_flop_0/D
-path_slack "core reset to core_stall" -from core_rst_n_reg/CLK -to spare_g01_flop_0/D
-if {$delay eq "max"} {
-  path_slack "core_stall to sync_stage1" -from spare_g01_flop_0/CLK -to spare_g12_flop_0/D
+source $::env(FIX_PATHS)
+if {!$checked} {
+  puts "FAIL $corner: $::env(FIX_PATHS) lists no path"
+  exit 1
 }
-path_slack "sync_stage1 to sync_stage2" -from spare_g12_flop_0/CLK -to spare_g12_flop_1/D
-path_slack "sync_stage2 to ahb_rdata\[2\]" -from spare_g12_flop_1/CLK -to [get_ports {ahb_rdata[2]}]
-path_slack "phase_select\[5\] to ahb_rdata\[2\]" -from {u_control.u_slave.phase_select[5]_reg/CLK} \
-  -to [get_ports {ahb_rdata[2]}]
-path_slack "old bit 2 to ahb_rdata\[2\]" -through spare_g12_inv_1/A -to [get_ports {ahb_rdata[2]}]
 if {$failures} {
   exit 1
 }

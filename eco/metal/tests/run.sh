@@ -1,48 +1,55 @@
 #!/usr/bin/env bash
-# Own checks of the metal fix, each run on good and bad copies of the 1.0 GHz top
+# Metal fix checks, each run on good and bad copies of the 1.0 GHz top
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
 if [ $# -lt 1 ]; then
-  echo "usage: bash eco/mfix/tests/run.sh START_DATABASE [FOLDER [PLACED_GROUPS]]"
+  echo "usage: bash eco/metal/tests/run.sh START_DATABASE [FOLDER [PLACED_GROUPS]]"
   exit 1
 fi
 start="$(realpath -m "$1")"
-work="$(realpath -m "${2:-$(dirname "$start")/mfix_negative}")"
+work="$(realpath -m "${2:-$(dirname "$start")/metal_fix_negative}")"
 placed="${3:-build/fcu/reports/spares_placed.txt}"
 if [ ! -f "$start" ]; then
-  echo "mfix tests: no database $start"
+  echo "metal fix tests: no database $start"
   exit 1
 fi
-for variable in SPARE_REACH SPARE_CLOCKS; do
+spef="${start%.odb}.spef"
+if [ ! -f "$spef" ]; then
+  echo "metal fix tests: no parasitics $spef beside the start"
+  exit 1
+fi
+for variable in SPARE_REACH SPARE_CLOCKS FLOW_DIR PLATFORM_DIR VT_LIST MACROS BLOCKS BLOCK_VIEWS SDC_FUNC; do
   if [ -z "${!variable:-}" ]; then
-    echo "mfix tests: $variable is not set (run through make, which exports the top's settings)"
+    echo "metal fix tests: $variable is not set (run through make, which exports the top's settings)"
     exit 1
   fi
 done
 if [ ! -f "$placed" ]; then
-  echo "mfix tests: no spare placement listing $placed"
+  echo "metal fix tests: no spare placement listing $placed"
   exit 1
 fi
 rm -rf "$work"
 mkdir -p "$work"
-mapping=eco/mfix/tests/spares.toml
+mapping=eco/metal/tests/spares.toml
 frozen=(M6 M7 V5 V6)
 
 openroad_python() {
   openroad -python -no_splash -exit -threads "${THREADS:-4}" "$@"
 }
 
+openroad_tcl() {
+  openroad -no_init -no_splash -exit -threads "${THREADS:-4}" "$@"
+}
+
 # Database edits
 # wire: a 2 um segment on a layer, added to the first routed signal net.
 # via-move: one power grid via on a cut layer, moved by one manufacturing grid step.
 # fill: a 1 um square of fill on a layer.
-# map: the test mapping's connections made on the copy.
 # spare-to-logic: a spare input moved from its tie to the data net of the nearest register.
 # move-inst: a spare moved by one placement site.
 cat > "$work/edit.py" <<'EOF'
 import sys
-import tomllib
 
 import odb
 
@@ -126,15 +133,6 @@ elif action == "fill":
     x, y = (die.xMin() + die.xMax()) // 2, (die.yMin() + die.yMax()) // 2
     odb.dbFill_create(block, False, 0, layer, x, y, x + dbu, y + dbu)
     print(f"edit: fill on {layer.getName()} at {x} {y}")
-elif action == "map":
-    with open(values[0], "rb") as file:
-        mapping = tomllib.load(file)
-    for entry in mapping.get("spare", []):
-        inst = find_inst(entry["instance"])
-        for pin, net in entry["pins"].items():
-            reconnect(inst, pin, net)
-    for entry in mapping.get("pin", []):
-        reconnect(find_inst(entry["instance"]), entry["pin"], entry["net"])
 elif action == "spare-to-logic":
     inst = find_inst(values[0])
     x, y = inst.getLocation()
@@ -169,7 +167,7 @@ edit_database() {
 }
 
 cannot_build() {
-  echo "mfix $1: the bad input could not be built (see $work/$1.build.log)"
+  echo "metal fix $1: the bad input could not be built (see $work/$1.build.log)"
   tail -3 "$work/$1.build.log"
   failures=$((failures + 1))
 }
@@ -178,9 +176,9 @@ expect_pass() {
   local name="$1" log="$work/$1.log" began=$SECONDS
   shift
   if "$@" > "$log" 2>&1; then
-    echo "mfix $name: passed as expected ($((SECONDS - began)) s)"
+    echo "metal fix $name: passed as expected ($((SECONDS - began)) s)"
   else
-    echo "mfix $name: FAILED ON A GOOD INPUT (see $log)"
+    echo "metal fix $name: FAILED ON A GOOD INPUT (see $log)"
     grep -m5 "^FAIL" "$log"
     failures=$((failures + 1))
   fi
@@ -196,22 +194,22 @@ expect_fail() {
   local line
   line="$(grep -m1 -F -- "$expected" "$log")"
   if [ "$status" -eq 0 ]; then
-    echo "mfix $name: PASSED ON A BAD INPUT"
+    echo "metal fix $name: PASSED ON A BAD INPUT"
     failures=$((failures + 1))
   elif grep -q "^Traceback" "$log"; then
-    echo "mfix $name: failed, but by a crash (see $log)"
+    echo "metal fix $name: failed, but by a crash (see $log)"
     failures=$((failures + 1))
   elif [ -z "$line" ]; then
-    echo "mfix $name: failed, but without the line '$expected' (see $log)"
+    echo "metal fix $name: failed, but without the line '$expected' (see $log)"
     grep -m3 "^FAIL\|rror" "$log"
     failures=$((failures + 1))
   else
-    echo "mfix $name: failed as expected ($((SECONDS - began)) s): $line"
+    echo "metal fix $name: failed as expected ($((SECONDS - began)) s): $line"
   fi
 }
 
 compare_layers() {
-  openroad_python eco/mfix/compare_layers.py "$@"
+  openroad_python eco/metal/compare_layers.py "$@"
 }
 
 check_spares() {
@@ -225,7 +223,7 @@ expect_pass layers_same compare_layers "$start" "$start" --frozen "${frozen[@]}"
 if edit_database layers_m3 wire "$start" M3; then
   expect_pass layers_m3 compare_layers "$start" "$work/layers_m3.odb" --frozen "${frozen[@]}"
   if ! awk '$1 == "M3" && $4 == 1 && $5 == 0 { found = 1 } END { exit !found }' "$work/layers_m3.log"; then
-    echo "mfix layers_m3: the table does not show the one added M3 shape (see $work/layers_m3.log)"
+    echo "metal fix layers_m3: the table does not show the one added M3 shape (see $work/layers_m3.log)"
     failures=$((failures + 1))
   fi
 else
@@ -250,11 +248,15 @@ expect_fail layers_name "FAIL frozen layer M10 is not" compare_layers "$start" "
 expect_fail layers_missing "FAIL cannot read" compare_layers "$start" "$work/missing.odb" --frozen "${frozen[@]}"
 
 # Spare check
-# A copy wired as the test mapping says passes with the mapping and fails without it.
-# Then a mapping that names one spare more, a copy with one spare more reconnected, a
-# mapping with one net wrong, and a copy with one spare moved.
-if edit_database spares_fixed map "$start" "$mapping"; then
-  fixed="$work/spares_fixed.odb"
+# A copy that connect.py wires as the test mapping says passes with the mapping and fails
+# without it. Then a mapping that names one spare more, a copy with one spare more
+# reconnected, a mapping with one net wrong, and a copy with one spare moved.
+fixed="$work/spares_fixed.odb"
+fixed_nets="$work/spares_fixed_nets.txt"
+connected=0
+if openroad_python eco/metal/connect.py "$start" "$mapping" "$fixed" --new-nets fix_test_ --nets "$fixed_nets" \
+    --def "$work/spares_fixed.def" > "$work/spares_fixed.build.log" 2>&1 && [ -s "$fixed" ]; then
+  connected=1
   expect_pass spares_fixed check_spares "$fixed" --mapping "$mapping" --report "$work/spares_fixed.txt"
   expect_fail spares_plain "FAIL spare_g05 at" openroad_python flow/scripts/check_spares.py "$fixed" --placed "$placed"
 
@@ -274,17 +276,17 @@ EOF
     expect_fail spares_extra "FAIL spare_g07_nand2_1 is reconnected, but the mapping does not name it" \
       check_spares "$work/spares_extra.odb" --mapping "$mapping"
     if ! grep -q "^FAIL spare_g07 at .*nand2_1/A is on" "$work/spares_extra.log"; then
-      echo "mfix spares_extra: the group check let spare_g07_nand2_1's input on logic pass"
+      echo "metal fix spares_extra: the group check let spare_g07_nand2_1's input on logic pass"
       failures=$((failures + 1))
     fi
   else
     cannot_build spares_extra
   fi
 
-  sed 's/^pins = { A = "mfix_test_nand", Y = "mfix_test_out" }$/pins = { A = "_03627_", Y = "mfix_test_out" }/' \
+  sed 's/^pins = { A = "fix_test_nand", Y = "fix_test_out" }$/pins = { A = "_03627_", Y = "fix_test_out" }/' \
     "$mapping" > "$work/spares_net.toml"
   if cmp -s "$mapping" "$work/spares_net.toml"; then
-    echo "mfix spares_net: the inverter's line was not found in $mapping" > "$work/spares_net.build.log"
+    echo "metal fix spares_net: the inverter's line was not found in $mapping" > "$work/spares_net.build.log"
     cannot_build spares_net
   else
     expect_fail spares_net "FAIL spare_g05_inv_0 connected as mapped" \
@@ -300,5 +302,28 @@ else
   cannot_build spares_fixed
 fi
 
-echo "mfix tests: $failures cases went wrong"
+# Route check
+# The start with the test mapping's nets must pass, so that the connected copy fails on
+# its own shorts: it keeps the start's wires on every moved pin.
+route_check() {
+  FIX_DB="$1" FIX_NETS="$fixed_nets" FIX_REPORT="$2" openroad_tcl eco/metal/route_check.tcl
+}
+if [ "$connected" -eq 1 ] && [ -s "$fixed_nets" ]; then
+  expect_pass route_start route_check "$start" "$work/route_start.rpt"
+  expect_fail route_unrouted "fix_route_check: FAIL markers touch the fix's nets" \
+    route_check "$fixed" "$work/route_unrouted.rpt"
+else
+  echo "metal fix route_unrouted: no connected copy or net listing from connect.py" > "$work/route_unrouted.build.log"
+  cannot_build route_unrouted
+fi
+
+# New paths
+# The test mapping's paths, looked for on the start, which has none of them
+new_paths() {
+  FIX_CORNER=SS FIX_DB="$start" FIX_SPEF="$spef" FIX_PATHS=eco/metal/tests/paths.tcl \
+    openroad_tcl eco/metal/new_paths.tcl
+}
+expect_fail paths_start "FAIL SS test NAND to test register: no path" new_paths
+
+echo "metal fix tests: $failures cases went wrong"
 [ "$failures" -eq 0 ]

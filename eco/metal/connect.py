@@ -12,6 +12,8 @@ parser.add_argument("mapping")
 parser.add_argument("target")
 parser.add_argument("--nets", required=True, help="listing of the nets whose pins change")
 parser.add_argument("--def", dest="def_file", required=True, help="DEF of the result, for the route's scratch session")
+parser.add_argument("--new-nets", required=True, metavar="PREFIX",
+                    help="prefix of the nets that the mapping may create; any other net must exist")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -58,7 +60,7 @@ for inst_name, pin, net_name in moves:
     iterm = inst.findITerm(pin)
     if iterm is None:
         sys.exit(f"connect: {inst_name} has no pin {pin}")
-    new_net = find_net(net_name, net_name.startswith("mfix_"))
+    new_net = find_net(net_name, net_name.startswith(arguments.new_nets))
     old_net = iterm.getNet()
     if old_net is not None and old_net.getName() == new_net.getName():
         sys.exit(f"connect: {inst_name}/{pin} is already on {net_name}")

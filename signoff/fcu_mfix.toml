@@ -1,122 +1,0 @@
-# fcu, revision mfix: STATUS bit 2 in metal alone on the ECO revision at 1.0 GHz
-include = "signoff/fcu.limits.toml"
-design = "designs/fcu_mfix.json"
-patience = 3
-
-[files]
-# The netlist synthesized from the patched RTL, which equiv holds the hand-made patch to
-synth = "build/mfix/fcu/1_synth.v"
-odb = "build/mfix/fcu/6_final.odb"
-gds = "build/mfix/fcu/6_final.gds"
-
-# The start is make's copy of the ECO top's final database. The fix reconnects spare cells
-# and routes the changed nets on M2 to M5 only, so every cell stays where it was and the
-# upper masks are untouched.
-[frozen]
-start = "build/mfix/fcu/0_start.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "V5", "V6"]
-
-[[mode]]
-name = "func"
-sdc = ["eco/constraints/fcu.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["eco/constraints/fcu.shift.sdc"]
-
-# hresetn is a synchronous input of the fabric domain
-[[timing.port]]
-name = ["hresetn"]
-modes = ["func"]
-input_ns = [0.0, 1.25]
-
-# Scan ports in functional mode, held by case analysis but still budgeted
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
-# Every port in scan shift, at half the 10 ns scan period
-[[timing.port]]
-name = ["scan_*", "frag_*", "wb_*", "ahb_*", "hresetn"]
-modes = ["shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
-# Netlist structure
-[[allow]]
-what = "constant_output"
-names = ["ahb_resp"]
-reason = "the slave answers every transfer with OKAY; addresses outside the register map read zero and ignore writes"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_trans[0]"]
-reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave serves NONSEQ and SEQ alike"
-
-# Clock-domain crossings between clk and hclk
-[[crossing]]
-scheme = "synchroniser"
-from = ["settings_valid_reg", "u_control.core_status[*]_reg", "u_control.u_command.command_ack_reg", "u_control.u_command.command_request_reg", "u_control.u_settings.settings_ack_reg", "u_control.u_settings.settings_request_reg", "u_control.u_command.core_running_reg"]
-reason = "two-flop synchronizers of the settings and counter handshakes, the core's status bits, its settings-valid flag and its running flag"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_g01_flop_0"]
-to = ["spare_g12_flop_0"]
-reason = "STATUS bit 2: the core's held-back register (a spare flop) into the two spare flops of the hclk group beside the register slave"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.reset_stage1_reg"]
-modes = ["func"]
-reason = "the asynchronous core reset enters only the two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_settings.held_settings[*]_reg"]
-to = ["clear_color[*]_reg", "occlusion_enable_reg", "resolve_sample0_reg"]
-reason = "settings bundle held stable by the fabric while its request is high; the core loads it on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_command.held_index[*]_reg", "u_control.u_command.held_read_reg", "u_control.load_value[*]_reg"]
-reason = "counter command held stable by the fabric while its request is high; the core executes it on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_command.counter_copy[*]_reg"]
-to = ["u_control.read_value[*]_reg"]
-reason = "counter copy held stable by the core while its acknowledge is high; the fabric captures it on the synchronized acknowledge"
-
-[[macro]]
-name = "fcu_bank"
-lef = "build/eco/fcu_bank/views/fcu_bank.lef"
-gds = "build/eco/fcu_bank/6_final.gds"
-lib = { slow = "build/eco/fcu_bank/views/fcu_bank_SS.lib", typical = "build/eco/fcu_bank/views/fcu_bank_TT.lib", fast = "build/eco/fcu_bank/views/fcu_bank_FF.lib" }
-report = "build/signoff/fcu_bank_eco/report.json"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["macros/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by the flow after global placement"
