@@ -32,6 +32,7 @@ export RTL_FILES MACROS SDC_FUNC SDC_SHIFT VT_LIST SYNTH_PERIOD
 export BLOCKS BLOCK_RTL_FILES BLOCK_MACROS BLOCK_VIEWS BOUNDARY_REGISTERS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL CORE_SIZE DIE_SIZE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPARE_PITCH SPARE_CLOCKS SPARE_REACH
+export MACRO_CLOCK_LEAD MACRO_GATE_DELAY
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
@@ -66,7 +67,7 @@ $(STAMPS)/2_1_netlist: $(FLOW_DIR)/scripts/netlist.tcl $(PLATFORM_TCL) $(BLOCK_V
 $(STAMPS)/2_2_scan: $(FLOW_DIR)/scripts/scan_swap.py
 $(STAMPS)/2_3_macros: $(LEVEL_DIR)/floorplan.py $(LEVEL_DIR)/config.mk
 $(STAMPS)/2_4_pins: $(LEVEL_DIR)/pins.py
-$(STAMPS)/2_floorplan: $(FLOW_DIR)/scripts/floorplan.tcl $(LEVEL_DIR)/pdn.tcl $(PLATFORM_TCL)
+$(STAMPS)/2_floorplan: $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/macro_gates.tcl $(LEVEL_DIR)/pdn.tcl $(PLATFORM_TCL)
 $(STAMPS)/3_1_global: $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(SDC_FUNC) $(PLATFORM_TCL)
 $(STAMPS)/3_1_spares: $(FLOW_DIR)/scripts/spares.py $(FLOW_DIR)/scripts/scan_stitch.py
 $(STAMPS)/3_2_scan: $(FLOW_DIR)/scripts/scan_stitch.py $(BLOCK_VIEW_FILES)
@@ -162,7 +163,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: test test-model test-xcheck test-bench test-place test-early
 
 # The README's test command, run by CI on every landing
-test: test-model test-xcheck test-bench test-mfix test-place test-early
+test: test-model test-xcheck test-bench test-place test-early
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -214,7 +215,7 @@ flat-timing-negative:
 
 # ECO revision at 1.0 GHz and hand-off views
 -include eco/eco.mk
--include eco/mfix/*.mk
+-include eco/metal/*.mk
 -include flow/handoff.mk
 
 # The top bench with the blender at two samples a cycle, the narrowest the specification accepts
@@ -227,8 +228,8 @@ bench-blend2:
 # ---------------------------------------------------------------------------
 
 # The whole rebuild of both levels, their sign-off runs and every own check, then the ECO
-# revision's rounds, sign-off runs and checks, then the metal fix revision mfix on the ECO top,
-# its sign-off run, own checks and bench at gate level. Each step runs whatever failed before it, and
+# revision's rounds, sign-off runs and checks, then the metal fix checks' negative cases on the
+# ECO top. Each step runs whatever failed before it, and
 # the target fails at the end if any step failed.
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status.txt
 step = ( $(2) ) && echo "pass  $(1)" >> $(SIGNOFF_STATUS) || echo "FAIL  $(1)" >> $(SIGNOFF_STATUS)
@@ -250,7 +251,6 @@ signoff:
 	$(call step,flat timing,$(MAKE) flat-timing)
 	$(call step,flat timing negative cases,$(MAKE) flat-timing-negative)
 	$(call step,ECO revision at 1.0 GHz,$(MAKE) eco-signoff)
-	$(call step,metal fix revision mfix,$(MAKE) mfix-signoff)
-	$(call step,picture of the metal fix,$(MAKE) LEVEL=fcu mfix-image)
+	$(call step,metal fix checks negative cases,$(MAKE) metal-fix-negative)
 	cat $(SIGNOFF_STATUS)
 	! grep -q FAIL $(SIGNOFF_STATUS)

@@ -92,9 +92,11 @@ base       ``constraints/fcu.func.sdc``,              ``build/fcu``,
            ``constraints/fcu.shift.sdc``              ``build/fcu_bank``
 ECO        ``eco/constraints/fcu.func.sdc``,          ``build/eco/fcu``,
            ``eco/constraints/fcu.shift.sdc``          ``build/eco/fcu_bank``
-mfix       the ECO revision's                         ``build/mfix/fcu``,
-                                                      ``build/eco/fcu_bank``
 =========  =========================================  ===========================
+
+The metal-fix revision ``mfix`` belongs to release 1.2 and is built from that release's commit
+``6650a3c``, where its top goes into ``build/mfix/fcu`` on the ECO revision's banks and
+constraints.
 
 The bank has an SDC of its own per mode in the same folders. The committed SDCs take their port
 delays from the layout's mean clock arrival, through a procedure of the sign-off installation, so
@@ -188,6 +190,12 @@ Workload power, TT       42.1 mW a bank, 211.4 mW the      R16
                          block with its banks (estimate)
 =======================  ================================  ======
 
+Release 2.0 gates every SRAM clock pin by its own access (*Rieti-FCU specification*, section
+Memories). From the access counts of the workload we predict 30.62 mW a bank and 151.52 mW for
+the block with its banks at 960 MHz (42.14 mW and 211.69 mW in release 1.2), and 31.34 mW and
+155.00 mW at 1.0 GHz (43.35 mW and 217.73 mW). These are predictions from the counts on the
+typical-only SRAM views, not figures of a layout, and the saving on silicon will be smaller.
+
 
 Scan
 ----
@@ -196,7 +204,9 @@ In ``shift`` both clocks run at 100 MHz and every chain shifts on one clock, so 
 lockup latch. The top has 20 chains. Each of chains 0 to 15 enters a bank chain straight from
 its ``scan_in`` pin and passes one top flop after the bank, so bank ``k`` holds most of chains
 ``4k`` to ``4k + 3``. The chain listing of each level is in the hand-off
-(``fcu_scan_chains.txt``, ``fcu_bank_scan_chains.txt``).
+(``fcu_scan_chains.txt``, ``fcu_bank_scan_chains.txt``). ``scan_en`` is also the test enable of
+every clock gate, so in ``shift`` it opens every gate and every macro clock runs with the
+registers.
 
 ==============  ========  ========================================  ===========
 Chains          Clock     Flops (release 1.1, R17)                  Ports
@@ -223,32 +233,51 @@ LVT. Their names start with ``spare_``, and ``spares.txt`` in each level's repor
 groups with their places and clocks (``runs/spares_fcu_bank.txt`` and ``runs/spares_fcu.txt``
 hold the listing of the release build).
 
-Release 1.2 made one such fix, STATUS bit 2 (interface description, section Status), on the
-1.0 GHz top as the revision ``mfix`` (``make mfix``, R18). It is the model for the next one:
+Release 1.2 made one such fix, STATUS bit 2 (*Rieti-FCU interface*, section Status), on the
+1.0 GHz top as the revision ``mfix`` (R18). It was made at commit ``6650a3c``, which still builds
+it, and release 2.0 has the bit in its RTL. The method stays the model for the next fix. Its
+scripts are in ``eco/metal/``. Those that read a database run under ``openroad -python`` or
+``openroad``, with the top's settings that make exports, and ``fix_image.py`` uses KLayout's
+Python:
 
-#. Synthesize the corrected RTL (``make mfix-synth``). This netlist is ``files.synth`` for
-   sign-off's ``equiv``, which holds the patch to it. No tool computes the patch: the changed
-   cone is written on the frozen netlist's own nets into a mapping file
-   (``eco/mfix/spares.toml``): each spare that is used, its function and its new connections,
-   and each pin of another cell that moves to a new net.
+#. Synthesize the corrected RTL with the level's own script (``flow/scripts/synth.tcl``). This
+   netlist is ``files.synth`` for sign-off's ``equiv``, which holds the patch to it. No tool
+   computes the patch: the changed cone is written on the frozen netlist's own nets into a
+   mapping file, with each spare that is used, its function and its new connections, and each
+   pin of another cell that moves to a new net. ``eco/metal/tests/spares.toml`` is a small
+   mapping of this form, and release 1.2's is ``eco/mfix/spares.toml`` at ``6650a3c``.
 #. Time the candidates first. A spare flop's clock arrival is fixed by the frozen tree, so a
    flop that becomes a port register must already lie within 30 ps of the clock's mean, and
    its hold at FF must be met with the gates of its group (each has one BUFx2 and one BUFx4).
-#. ``eco/mfix/connect.py`` makes the mapping's connections on a copy of ``6_final.odb`` and
-   lists every net whose pins changed. It lifts do-not-touch only for each move.
-#. ``eco/mfix/route.py`` routes those nets alone, on M2 to M5, in a scratch session read from
-   the DEF, where every other net is held as special wiring that the router cannot move.
-   A routed database keeps its old guides, so lowering the top layer there does not work, and
-   an ordinary incremental route moves neighbours and pushes long wires up to M6 and M7.
-#. ``eco/mfix/splice.py`` writes the routed nets' wiring into the real database op by op. The
-   top is never written from the scratch session, because read from a DEF its core becomes the
-   rows' extent and sign-off's ``frozen`` then reports a changed outline.
+#. ``eco/metal/connect.py START MAPPING TARGET --nets NETS --def DEF --new-nets PREFIX`` makes
+   the mapping's connections on a copy of ``6_final.odb``, writes the DEF for the route and
+   lists every net whose pins changed. A net that the mapping names must already exist unless
+   its name starts with the prefix. Do-not-touch is lifted only for each move.
+#. ``eco/metal/route.py DEF NETS WIRING --lef LEF... --reports DIR --scratch DB`` routes those
+   nets alone, on M2 to M5, in a scratch session read from the DEF, where every other net is
+   held as special wiring that the router cannot move. A routed database keeps its old guides,
+   so lowering the top layer there does not work, and an ordinary incremental route moves
+   neighbours and pushes long wires up to M6 and M7.
+#. ``eco/metal/splice.py SOURCE WIRING TARGET`` writes the routed nets' wiring into the real
+   database op by op. The top is never written from the scratch session, because read from a
+   DEF its core becomes the rows' extent and sign-off's ``frozen`` then reports a changed
+   outline. The base's ``flow/scripts/finish.tcl`` and ``flow/scripts/stream.py`` then write the
+   final database, netlist, parasitics and GDS.
 #. Sign off with ``[frozen]`` keeping ``placement``, ``base_layers``, ``pins``, ``pin_order``,
    ``outline``, ``clock_tree`` and the layers that must not change (M6, M7, V5 and V6 for
    ``mfix``), with ``logic`` and ``netlist`` free. ``nets_rerouted`` then equals the number of
    nets that the fix changed (19 for ``mfix``). The own checks compare the layers shape by
-   shape (``eco/mfix/compare_layers.py``), hold the used spares to the mapping
-   (``flow/scripts/check_spares.py --mapping``) and run the router's checker on the fix's nets.
+   shape (``eco/metal/compare_layers.py START FINAL --frozen M6 M7 V5 V6``), hold the used
+   spares to the mapping (``flow/scripts/check_spares.py --mapping``), run the router's checker
+   on the fix's nets (``eco/metal/route_check.tcl`` with ``FIX_DB``, ``FIX_NETS`` and
+   ``FIX_REPORT``) and time the paths that the fix made at SS and FF
+   (``eco/metal/new_paths.tcl`` with ``FIX_CORNER``, ``FIX_DB``, ``FIX_SPEF`` and
+   ``FIX_PATHS``, a Tcl file of ``path_slack`` calls, one for each new path).
+   ``eco/metal/fix_image.py`` draws the fix's wires and used spares over the die.
+
+Each of the four own checks is seen failing on bad copies of the 1.0 GHz top, made by editing
+it or by wiring the test mapping into it (``eco/metal/tests/run.sh``, run by
+``make metal-fix-negative`` as part of ``make signoff``).
 
 The release run of 1.2 (R18, ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` at
 ``6650a3c`` from an empty build folder, 2 h 34 min for all three revisions) gave these figures
@@ -283,12 +312,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels, bank first, from the base revision's final
-databases into ``build/handoff/base/``, ``make REVISION=eco handoff`` writes those of the
-ECO revision into ``build/handoff/eco/``, and ``make REVISION=mfix handoff`` those of the metal
-fix (its top on the ECO revision's banks) into ``build/handoff/mfix/``. A missing or stale database of either build is
-brought up to date by the flow's own rules first. ``HANDOFF_DATABASES`` and
-``HANDOFF_CONSTRAINTS`` name other folders of databases and SDCs, which are then taken as they
-are. None of these files is committed.
+databases into ``build/handoff/base/``, and ``make REVISION=eco handoff`` writes those of the
+ECO revision into ``build/handoff/eco/``. The views of release 1.2's ``mfix`` (its top on the
+ECO revision's banks) are written by ``make REVISION=mfix handoff`` at ``6650a3c``. A missing or
+stale database of either build is brought up to date by the flow's own rules first.
+``HANDOFF_DATABASES`` and ``HANDOFF_CONSTRAINTS`` name other folders of databases and SDCs,
+which are then taken as they are. None of these files is committed.
 
 ============================================  =====================================================
 File (``fcu``, and the bank's alike)          Contents
@@ -311,6 +340,12 @@ File (``fcu``, and the bank's alike)          Contents
 
 For flat timing, read ``fcu.v`` and ``fcu_bank.v``, then ``fcu_SS.spef`` and, once for each
 bank instance with its path (``u_bank0`` to ``u_bank3``), ``fcu_bank_SS.spef``.
+
+From release 2.0 the views carry the gated SRAM clocks. The bank's timing models and abstract
+are written from the routed bank, whose macro clocks sit behind their gates, so nothing changes
+at the bank's ports. Inside, the bank's clock now reaches 7 clock gates where it reached 7 macro
+clock pins before. Reading the netlist, the chip team will find an ``ICGx5_ASAP7_75t_R`` before
+every SRAM clock pin, in the banks and in the top alike.
 
 
 Estimates and open items

@@ -124,7 +124,7 @@ Offset   Name                  Access  Reset        Contents
                                                     tile end
 0x14     ``STATUS``            R       0x00000000   bit 0 a tile is open, bit 1 a drain or
                                                     writeback is running, bit 2 the fragment
-                                                    port is held back (``mfix`` only)
+                                                    port is held back
 other                          none    0x00000000   reads 0, writes are ignored
 =======  ====================  ======  ===========  =============================================
 
@@ -167,9 +167,10 @@ Status
    as writeback and 64 ``clk`` cycles have passed, ``STATUS`` reads 0. Writes to ``STATUS`` are
    ignored.
 
-   Bit 2 exists only in ``mfix``, the metal-fix revision of release 1.2. The base and ECO
-   revisions of releases 1.0 and 1.1, which release 1.2 builds again unchanged, read 0 there in
-   every state.
+   Bit 2 is in the RTL from release 2.0 on and behaves as described here in both of its revisions,
+   the base at 960 MHz and the ECO revision at 1.0 GHz. Releases 1.0 and 1.1 read 0 there in
+   every state. Release 1.2 has the bit only in its metal-fix revision ``mfix``, and its base
+   and ECO revisions read 0 as in 1.1.
 
    A core register samples the port at every ``clk`` edge, and two flops carry it into ``hclk``.
    A read therefore returns in bit 2 the port's state at one ``clk`` edge between two and four
@@ -215,10 +216,10 @@ counter write that finds the channel busy                   at most 32 ``hclk`` 
                                                             ``hclk`` edge after the release
 tile-end quad accepted to the tile's last beat              at most 8,192 ``clk`` cycles, with
                                                             ``wb_ready`` held at 1
-quad accepted to ``STATUS`` bit 0                           no bound, ``STATUS`` is compared only
-                                                            when the unit is idle
-fragment port held back, or open again, to ``STATUS`` bit   at most 4 ``hclk`` cycles, both ways,
-2 (``mfix``)                                                from the ``clk`` edge to the end of a
+quad accepted to ``STATUS`` bit 0                           no bound, the whole ``STATUS`` word is
+                                                            compared only when the unit is idle
+fragment port held back, or open again, to ``STATUS``       at most 4 ``hclk`` cycles, both ways,
+bit 2                                                       from the ``clk`` edge to the end of a
                                                             read's data phase
 ==========================================================  ========================================
 

@@ -414,10 +414,26 @@ Setup uncertainty is 3% of the period and hold uncertainty 8 ps. Timing is signe
 (0.63 V, 100 C) and FF, with 5% OCV. In ``shift`` mode ``scan_en`` is 1 and both clocks run at
 100 MHz. Scan chains never mix clocks, so they need no lockup latches. The top has 20 chains
 (``scan_in[19:0]``, ``scan_out[19:0]``) and each bank four. ``scan_en`` also drives the test
-enable of every clock gate.
+enable of every clock gate, the blender's and the SRAM clock gates alike. In shift every
+register clock and every macro clock therefore runs.
 
-The two clock domains meet only in the settings and counter channels and in the two status
+The two clock domains meet only in the settings and counter channels and in the three status
 bits, all through two-flop synchronizers.
+
+Every SRAM clock pin is driven by its own clock gate (see Memories). The gate stands within
+10 um of its macro's clock pin and is fixed there at the floorplan
+(``flow/scripts/macro_gates.tcl``), to keep the 25 fF pin on a short wire. The clock tree step
+feeds the gate's clock input from the level of the register tree that keeps the pin's arrival of
+release 1.2, about 20 ps ahead of the registers around the macro (``flow/scripts/cts.tcl``). We
+keep that lead because it is useful skew both ways. It saves hold buffers on the SRAM inputs,
+and it gives slack to the SRAM read paths, which are the bank's longest.
+
+The enable of each gate is an ordinary path that ends at the gate's ``ENA``. The clock there
+arrives earlier than at the macro pin by the gate's own delay (69 to 86 ps at SS in the bank's
+first tree), and earlier than at the registers by that delay plus the lead. Placement reads the
+enable paths with a budget of 85 ps and 20 ps taken off each gate's clock (``MACRO_GATE_DELAY``
+and ``MACRO_CLOCK_LEAD`` in the level's settings), and they are judged at the clock tree stage,
+once the real arrivals exist. No timing exception opens them.
 
 
 Resets
@@ -498,6 +514,53 @@ At FF, 50 ps of macro hold plus 8 ps of uncertainty against a flop's clock to ou
 45 ps means delay cells on most SRAM inputs, about 450 per bank and 700 in the top (estimate).
 The cell counts below include them, and room is left beside the macro pins. Macro power for IR
 analysis is 12.5 mW per bank and 14 mW in the top's own region.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+From release 2.0 every macro clock pin runs only in the cycles in which its port is accessed.
+The wrappers put a ``fcu_macro_clock_gate`` before each pin: a single-port RAM's ``clk`` is
+gated by ``ce``, and a register file's ``wclk`` and ``rclk`` by ``wen`` and ``ren``. That makes
+seven gates in a bank and eight in the top. The gate is the kit's ``ICGx5``, because a macro
+clock pin is 25 fF and the blender's ``ICGx1`` would give it about 220 ps of slew. Its test
+enable is ``scan_en``.
+
+We gate because of the masters' typical-only Liberty views, which charge 1.345 pJ on every
+clock edge whatever ``ce``, ``ren`` and ``wen`` hold, or 2.58 mW per pin at 960 MHz. On the
+workload at TT the bank of release 1.2 drew 42.1 mW, 18.1 mW of it in its seven macro clock
+pins. The rule is that a pin busy in more than 80% of the workload's cycles stays ungated. The
+access counts of the workload run (``tests/power/run.sh``) put no pin above 67%, so every pin
+is gated. The window starts at the first accepted fragment and is 12,930 cycles long, and the
+four banks count alike:
+
+=====================================  ==========  ======================  ================
+Pin                                    Enable      Busy cycles             Share
+=====================================  ==========  ======================  ================
+bank metadata read (``rclk``)          ``ren``     8,700                   67.3%
+bank metadata write (``wclk``)         ``wen``     6,656                   51.5%
+bank slot colors 0 to 3 (``clk``)      ``ce``      4,096, 4,096, 2,048,    31.7, 31.7, 15.8
+                                                   2,048                   and 15.8%
+bank tile color (``clk``)              ``ce``      5,120                   39.6%
+quad FIFO read and write, each of      ``ren``,    5,110                   39.5%
+three (``rclk``, ``wclk``)             ``wen``
+resolved-tile buffers, each (``clk``)  ``ce``      1,024                   7.9%
+=====================================  ==========  ======================  ================
+
+The three FIFO register files share their enables. The predicted power at TT
+(``flow/scripts/power_prediction.py``, from these counts) is:
+
+======================  ========  ========  ===========  ===========
+Level                   Revision  Clock     Release 1.2  Predicted
+======================  ========  ========  ===========  ===========
+``fcu_bank``            base      960 MHz   42.14 mW     30.62 mW
+``fcu`` with its banks  base      960 MHz   211.69 mW    151.52 mW
+``fcu_bank``            ECO       1.0 GHz   43.35 mW     31.34 mW
+``fcu`` with its banks  ECO       1.0 GHz   217.73 mW    155.00 mW
+======================  ========  ========  ===========  ===========
+
+The prediction rests on the typical-only views, whose per-edge energy is itself an estimate.
+A real macro also gates its own array on its enable, so on silicon the saving will be smaller
+and will come mostly from the clock pin and the tree.
 
 
 Sizes and outline
@@ -748,6 +811,13 @@ drains a tile as soon as its tile-end quad is taken, so it has no port timing, n
 crossing latency. A testbench matches it by following the latency rules of *Rieti-FCU
 interface*. ``model/gen_vectors.py`` writes the vector file for the testbench from the model.
 
+``STATUS`` in the model has bit 0 alone. Bit 1 (a drain or writeback is running) and bit 2 (the
+fragment port is held back) depend on drain and port timing that the model leaves out, so it
+reads both as 0. A testbench therefore compares the whole word with the model only when the
+unit is idle, where the design reads both bits as 0 as well. While the port is held back it
+checks bits 1 and 2 under a mask instead, bit 2 within its bound in *Rieti-FCU interface*,
+section Latencies.
+
 
 RTL freeze
 ----------
@@ -779,9 +849,14 @@ synthesized netlists as they were (R17). Its base revision is the layout built i
 the start of its ECO revision. From here on the base's scripts stay as they are, so that
 ``make`` rebuilds those databases exactly.
 
-Release 1.2 adds one functional change after the freeze, ``STATUS`` bit 2 (*Rieti-FCU
+Release 1.2 added one functional change after the freeze, ``STATUS`` bit 2 (*Rieti-FCU
 interface*, section Status), made as a metal-only fix on the 1.0 GHz top, revision ``mfix``
-(R18). The change lives in patches under ``eco/mfix/``, which make applies to copies of ``rtl/``
-and ``tb/`` in the build, so ``rtl/`` stays the frozen RTL of the base and ECO revisions and
-both still rebuild exactly. The fix uses 11 spare cells of two groups and new wires on M2 to M5,
-and leaves every cell, the clock tree and the layers from V5 up as they were.
+(R18). At its commit ``6650a3c`` the change lived in patches under ``eco/mfix/``, which make
+applied to copies of ``rtl/`` and ``tb/`` in the build, so ``rtl/`` stayed the frozen RTL of the
+base and ECO revisions and both still rebuilt exactly. The fix used 11 spare cells of two groups
+and new wires on M2 to M5, and left every cell, the clock tree and the layers from V5 up as they
+were. That commit still builds release 1.2 with ``mfix``.
+
+Release 2.0 is a new base revision. Its RTL (commit ``5c7531a``) holds ``STATUS`` bit 2 and the
+SRAM clock gates (see Memories), and both levels of the base and ECO revisions are built again
+from it. Releases 1.0 to 1.2 are rebuilt from their own commits.

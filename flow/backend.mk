@@ -3,8 +3,12 @@
 # Repair margins (ps)
 # Sign-off extracts again and times each corner in a session of its own, and hold inside
 # a bank reads a few ps worse in flat timing than alone, so both repairs keep a margin.
+# Each level sets its own hold margin here or in its backend.mk. Until release 2.0 the top took
+# the bank's 15 ps from the environment of make signoff, while a make of the top alone
+# repaired at 10 ps, so the two ways of building gave different tops (725 and 815 hold
+# buffers at 1.0's commit).
 SETUP_MARGIN ?= 10
-HOLD_MARGIN ?= 10
+HOLD_MARGIN := 10
 
 # The repair on extracted wires after detailed routing covers the difference between the
 # flow's extraction and sign-off's, and the routing of its own hold buffers, which took
@@ -41,7 +45,7 @@ BLOCK_LIBS := $(foreach block,$(BLOCKS),$(foreach corner,SS FF,$(BLOCK_VIEWS)/$(
 
 .PHONY: cts global-route route finish gds
 
-cts: $(BUILD_DIR)/4_cts.odb
+cts: $(BUILD_DIR)/4_cts.odb $(REPORTS)/4_cts_macro_gates.txt
 global-route: $(BUILD_DIR)/5_1_global_route.odb
 route: $(BUILD_DIR)/5_route.odb
 finish: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
@@ -63,8 +67,19 @@ $(STAMPS)/6_final_gds: $(FLOW_DIR)/scripts/stream.py
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/4_cts
 	$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log > /dev/null
 
+# SRAM clock gates at the tree stage: pin arrival, gate delay and pin slew at each corner in a
+# session of its own, and the enable and SRAM read paths at SS at both clock targets
+$(REPORTS)/4_cts_macro_gates.txt: $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/scripts/macro_clock_report.tcl
+	rm -f $@.new
+	for corner in SS TT FF; do \
+	  REPORT_CORNER=$$corner REPORT_FILE=$@.new ECO_SDC_FUNC=eco/constraints/$(notdir $(SDC_FUNC)) \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/macro_clock_report.tcl 2>&1 | tee $(LOGS)/4_cts_macro_gates_$$corner.log > /dev/null || exit 1; \
+	done
+	mv $@.new $@
+
 # Routing
-$(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/5_1_global_route
+# The tree stage's SRAM clock report comes first, so it is read before any routing.
+$(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/5_1_global_route | $(REPORTS)/4_cts_macro_gates.txt
 	$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log > /dev/null
 
 $(BUILD_DIR)/5_2_detail_route.odb: $(BUILD_DIR)/5_1_global_route.odb $(STAMPS)/5_2_detail_route

@@ -65,3 +65,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Power at TT on the workload, at least 20% below release 1.2 with every SRAM clock gated by its access
+[[goal]]
+figure = "power_mw"
+max = 33.7

@@ -12,7 +12,7 @@ MACROS = fakeregfile_64x64 fakeram_256x128
 # the views that the bank's own flow writes.
 BLOCKS = fcu_bank
 BLOCK_INSTANCES = u_bank0 u_bank1 u_bank2 u_bank3
-BLOCK_RTL_FILES = rtl/common/fcu_clock_gate.sv $(BANK_SRAM_WRAPPERS) rtl/common/fcu_ram_256x128.sv $(wildcard rtl/bank/*.sv)
+BLOCK_RTL_FILES = rtl/common/fcu_clock_gate.sv rtl/common/fcu_macro_clock_gate.sv $(BANK_SRAM_WRAPPERS) rtl/common/fcu_ram_256x128.sv $(wildcard rtl/bank/*.sv)
 BLOCK_MACROS = fakeram7_256x32 fakeregfile_128x64 fakeram_256x128
 BLOCK_VIEWS = build/fcu_bank/views
 
@@ -41,6 +41,11 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
 # Placement
+# SRAM clocks lead their registers by about 20 ps, and the ICGx5 before each SRAM clock pin
+# adds its own delay at SS (69 to 86 ps at the bank's tree stage). Placement reads the enable
+# paths with both taken off the gate's clock (ps).
+MACRO_CLOCK_LEAD = 20
+MACRO_GATE_DELAY = 85
 PLACE_DENSITY = 0.60
 # Spare groups on a grid over each clock's registers (x and y pitch, um)
 SPARE_PITCH = 62 45

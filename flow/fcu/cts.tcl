@@ -5,6 +5,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 proc clock_arrival_ps {pin corner} {
+  sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {1e12 * [dict get [dict get $arrivals clk] $corner]}]
 }
@@ -347,3 +348,88 @@ foreach corner {ss ff} {
   }
   puts [format "cts: port registers at %s within %.1f ps of the clock's mean" $corner $furthest]
 }
+
+# Join lanes
+# Lane i of the join takes bank i's drained colors. In release 1.1 the tree clocked lane 1's
+# registers 22.4 ps later than 1.0's had, while bank 1's launch stayed, and hold repair put
+# 201 buffers on those paths. A leaf whose lane registers come more than 10 ps after their
+# bank's registers is fed from one level higher, where that brings them nearer.
+set lane_limit 10.0
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+
+proc lane_leaves {bank} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set leaves {}
+  dict for {pin corners} $pins {
+    set register [get_name [$pin instance]]
+    if {[dict exists [dict get $::facing $bank] $register] && [string match u_join.* $register]} {
+      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [expr {1e12 * [dict get $corners ss]}]
+    }
+  }
+  return $leaves
+}
+
+proc bank_arrival {bank corner} {
+  return [expr {[clock_arrival_ps [get_pins $bank/clk] $corner] + [dict get $::bank_insertion $corner]}]
+}
+
+set raised 0
+foreach bank $banks {
+  set target [bank_arrival $bank ss]
+  dict for {leaf arrivals} [lane_leaves $bank] {
+    set offset [expr {[mean $arrivals] - $target}]
+    if {$offset <= $lane_limit} {
+      continue
+    }
+    set buffer [driver_of $leaf]
+    set input [$buffer findITerm A]
+    set parent [$input getNet]
+    set upper [driver_of $parent]
+    if {$upper eq "" || [$upper findITerm A] eq "NULL"} {
+      continue
+    }
+    $input disconnect
+    $input connect [[$upper findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved [expr {[mean [dict get [lane_leaves $bank] $leaf]] - $target}]
+    if {abs($moved) < abs($offset)} {
+      incr raised
+      puts [format "cts: %s leaf %s from %+.1f to %+.1f ps against %s's registers" $bank [$buffer getName] $offset $moved $bank]
+    } else {
+      $input disconnect
+      $input connect $parent
+      estimate_parasitics -placement
+    }
+  }
+}
+puts "cts: $raised join lane leaves fed from one level higher"
+
+set lane_file [open $::env(BUILD_DIR)/reports/4_cts_join_lanes.txt w]
+foreach bank $banks {
+  lassign [::clock_arrival::measure clk] name pins means
+  foreach corner {ss ff} {
+    set arrivals {}
+    dict for {pin corners} $pins {
+      set register [get_name [$pin instance]]
+      if {[dict exists [dict get $facing $bank] $register] && [string match u_join.* $register]} {
+        lappend arrivals [expr {1e12 * [dict get $corners $corner]}]
+      }
+    }
+    if {![llength $arrivals]} {
+      error "cts: no join registers face $bank"
+    }
+    set line [format "join lane of %s %s registers %4d  median %6.1f ps  bank registers %6.1f ps  offset %+6.1f ps" \
+      $bank $corner [llength $arrivals] [median $arrivals] [bank_arrival $bank $corner] \
+      [expr {[median $arrivals] - [bank_arrival $bank $corner]}]]
+    puts $lane_file $line
+    puts "cts: $line"
+  }
+}
+close $lane_file

@@ -27,6 +27,11 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 
 # Placement
+# SRAM clocks lead their registers by about 20 ps, and the ICGx5 before each SRAM clock pin
+# adds its own delay at SS (69 to 86 ps at the bank's tree stage). Placement reads the enable
+# paths with both taken off the gate's clock (ps).
+MACRO_CLOCK_LEAD = 20
+MACRO_GATE_DELAY = 85
 PLACE_DENSITY = 0.70
 # Spare groups on a grid over the registers (x and y pitch, um), flops on clk
 SPARE_PITCH = 22 22

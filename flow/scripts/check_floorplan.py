@@ -240,6 +240,31 @@ def top_floorplan():
     check(all(box[0].xMax() <= center(b)[0] <= box[1].xMin() for b in north), "scan ports above the column")
 
 
+def macro_gates():
+    # Every SRAM clock pin is driven by its own clock gate, fixed within 10 um of the pin.
+    reach = 10.0
+    for inst in macros:
+        if not inst.getMaster().getName().startswith("fake"):
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName() not in ("clk", "rclk", "wclk"):
+                continue
+            name = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            net = iterm.getNet()
+            drivers = [other.getInst() for other in (net.getITerms() if net else []) if other.isOutputSignal()]
+            gates = [gate for gate in drivers if gate.getMaster().getName().startswith("ICG")]
+            if len(gates) != 1 or len(net.getITerms()) != 2:
+                check(False, f"{name} driven by a clock gate of its own ({[gate.getName() for gate in drivers]})")
+                continue
+            gate = gates[0]
+            pin = iterm.getBBox()
+            box = gate.getBBox()
+            distance = um(abs((box.xMin() + box.xMax()) - (pin.xMin() + pin.xMax())) / 2
+                          + abs((box.yMin() + box.yMax()) - (pin.yMin() + pin.yMax())) / 2)
+            check(gate.isFixed() and distance <= reach,
+                  f"{name} gate {gate.getName()} fixed within {reach:.0f} um of the pin ({distance:.2f} um, {gate.getPlacementStatus()})")
+
+
 def routing_layers():
     # The locked limits name the top signal and supply layers.
     top_layer = limits["routing"]["top_layer"]
@@ -372,6 +397,7 @@ if level == "fcu_bank":
     bank_floorplan()
 else:
     top_floorplan()
+macro_gates()
 routing_layers()
 scan()
 

@@ -3,12 +3,16 @@
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
-define_corners ss ff
+# A report session may load another set, such as the typical corner alone.
+if {![info exists corner_set]} {
+  set corner_set {ss SS ff FF}
+}
+define_corners {*}[dict keys $corner_set]
 
 # The kit ships a second, later SIMPLE RVT view at FF only, so we name each group's release.
 set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 
-foreach {corner suffix} {ss SS ff FF} {
+foreach {corner suffix} $corner_set {
   foreach vt $::env(VT_LIST) {
     set tag [string map {VT ""} $vt]
     dict for {group release} $releases {

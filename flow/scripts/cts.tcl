@@ -63,10 +63,11 @@ foreach buffer $port_buffers {
   $buffer setDoNotTouch 1
 }
 
-# SRAM clock pins off the tree
+# SRAM clocks off the tree
 # The tree builder gives SRAMs a macro tree of their own, which clocks them well ahead of
-# the flops that talk to them and costs hundreds of hold buffers. We take their clock pins
-# off before the tree and hang each one on the register tree after it.
+# the flops that talk to them and costs hundreds of hold buffers. Each SRAM clock pin is
+# driven by its own clock gate beside it, so we take the gate's clock input off before the
+# tree and hang it on the register tree after. A pin without a gate comes off itself.
 set sram_clocks {}
 foreach sram [get_cells -filter "is_memory"] {
   foreach pin [get_pins -of_objects $sram] {
@@ -74,8 +75,14 @@ foreach sram [get_cells -filter "is_memory"] {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    lappend sram_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set input $iterm
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm CLK]
+      }
+    }
+    lappend sram_clocks [list $iterm $input [$input getNet] $pin]
+    $input disconnect
   }
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
@@ -110,14 +117,18 @@ foreach rule [$block getNonDefaultRules] {
   }
 }
 
-# SRAM clock pins onto the register tree
+# SRAM clocks onto the register tree
 # From the SRAM's own clock net we follow the tree down to the leaf buffers that clock
-# registers. Each SRAM pin gets a copy of the nearest leaf buffer, placed beside the pin.
-# An SRAM pin hung on a leaf itself, 20 to 45 um away, came 50 to 100 ps late. The copy
-# is fed from one level above the leaf, so the SRAM is clocked about 20 ps ahead of the
+# registers and take the leaf nearest the pin. An SRAM pin hung on a leaf itself, 20 to
+# 45 um away, came 50 to 100 ps late. Release 1.2 hung it on a copy of that leaf beside the
+# pin, fed from one level above the leaf, so the SRAM was clocked about 20 ps ahead of the
 # registers around it. That is useful skew both ways: the SRAM's 50 ps hold time cost two
 # to three hold buffers an input at FF, and its read paths are the bank's longest
 # (187 ps of slack at SS against 268 ps for its inputs, 222 and 241 ps once fed earlier).
+# The clock gate now takes the copy's place. We build the copy for a moment to measure the
+# pin's arrival that way, which is the target, and then feed the gate from the level of
+# the leaf's branch that brings the pin nearest it. The metadata read clock launches the
+# slot update loop, so it takes the nearest level that is not later than the target.
 set ::register_clocks {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -162,10 +173,34 @@ proc place_beside {cell iterm} {
   $cell setPlacementStatus PLACED
 }
 
+proc input_net {inst} {
+  return [[$inst findITerm A] getNet]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc macro_arrival {pin} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set corners [dict get $arrivals clk]
+  return [list [expr {1e12 * [dict get $corners ss]}] [expr {1e12 * [dict get $corners ff]}]]
+}
+
+set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
 set clones 0
-foreach pair $sram_clocks {
-  lassign $pair iterm root
+set gate_feeds 0
+set macro_clock_lines {}
+foreach record $sram_clocks {
+  lassign $record iterm input root sta_pin
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -182,24 +217,92 @@ foreach pair $sram_clocks {
   if {$nearest eq ""} {
     error "cts: no register leaf below [$root getName] for [[$iterm getInst] getName]"
   }
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 
+  # Release 1.2's copy of the leaf, fed from one level above it
   incr clones
   set clone [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$clones]
   set clone_net [odb::dbNet_create $block clknet_sram_$clones]
   $clone_net setSigType CLOCK
-  set leaf_net [[$nearest findITerm A] getNet]
-  set feed $leaf_net
-  foreach driver [$leaf_net getITerms] {
-    if {[$driver isOutputSignal]} {
-      set feed [[[$driver getInst] findITerm A] getNet]
-    }
-  }
+  set feed [input_net [net_driver [input_net $nearest]]]
   [$clone findITerm A] connect $feed
   [$clone findITerm Y] connect $clone_net
+  set gate_net [$iterm getNet]
+  if {$input ne $iterm} {
+    $iterm disconnect
+  }
   $iterm connect $clone_net
   place_beside $clone $iterm
-  puts [format "cts: %s/%s on a copy of %s, %.1f um from the pin" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  lassign [macro_arrival $sta_pin] target_ss target_ff
+  if {$input eq $iterm} {
+    lappend macro_clock_lines [format "%-40s copy of %-24s  target %6.1f %6.1f  arrival %6.1f %6.1f ps" \
+      $pin_name [$nearest getName] $target_ss $target_ff $target_ss $target_ff]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $gate_net
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $clone_net
+
+  # Gate fed from the level nearest the target
+  # A tree net that also carried the wire to the gate, 30 to 60 um, came 5 to 19 ps later at
+  # every register below it. The gate therefore has a buffer of its own, which stands beside
+  # the driver of the net that feeds it, so that net sees one more pin and no long wire.
+  set late_limit inf
+  if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64" && [[$iterm getMTerm] getName] eq "rclk"} {
+    set late_limit 0.0
+  }
+  incr gate_feeds
+  set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_gate_$gate_feeds]
+  set feed_net [odb::dbNet_create $block clknet_gate_$gate_feeds]
+  $feed_net setSigType CLOCK
+  [$feed_buffer findITerm Y] connect $feed_net
+  $input connect $feed_net
+  set feed_input [$feed_buffer findITerm A]
+  set best ""
+  set best_miss inf
+  set best_arrival {}
+  set net $feed
+  set level 1
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    lassign [$driver getLocation] x y
+    $feed_buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    $feed_buffer setPlacementStatus PLACED
+    $feed_input connect $net
+    set arrival [macro_arrival $sta_pin]
+    set miss [expr {[lindex $arrival 0] - $target_ss}]
+    puts [format "cts: %s fed from %s (leaf input %d up): %+.1f ps at SS against the target" $pin_name [$net getName] $level $miss]
+    $feed_input disconnect
+    if {$miss <= $late_limit && abs($miss) < abs($best_miss)} {
+      set best $net
+      set best_miss $miss
+      set best_arrival $arrival
+      set best_level $level
+    }
+    if {$miss < 0 && $best ne "" && abs($miss) >= abs($best_miss)} {
+      break
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [input_net $driver]
+    incr level
+  }
+  if {$best eq ""} {
+    error "cts: no level of the tree feeds $pin_name no later than its target"
+  }
+  set driver [net_driver $best]
+  lassign [$driver getLocation] x y
+  $feed_buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+  $feed_input connect $best
+  lappend macro_clock_lines [format "%-40s gate from %-22s  target %6.1f %6.1f  arrival %6.1f %6.1f ps" \
+    $pin_name "[$best getName] ($best_level up)" $target_ss $target_ff {*}$best_arrival]
+  puts [format "cts: %s gate fed from %s through %s, %.1f um from the pin's leaf, %+.1f ps at SS against the target" \
+    $pin_name [$best getName] [$feed_buffer getName] [expr {$nearest_distance / double($dbu)}] $best_miss]
 }
 
 # Block clock pins
@@ -266,6 +369,11 @@ global_connect
 estimate_parasitics -placement
 
 write_db $::env(BUILD_DIR)/4_cts.odb
+
+# SRAM clock pins against their targets, SS and FF, as the tree left them
+set macro_clock_file [open $reports/4_cts_macro_clocks.txt w]
+puts $macro_clock_file [join $macro_clock_lines \n]
+close $macro_clock_file
 
 # Reports
 source $::env(FLOW_DIR)/scripts/stage_report.tcl

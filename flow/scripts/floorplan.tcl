@@ -12,6 +12,9 @@ set tap TAPCELL_ASAP7_75t_R
 tapcell -distance 25 -tapcell_master $tap -endcap_master $tap \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# SRAM clock gates
+source $::env(FLOW_DIR)/scripts/macro_gates.tcl
+
 # Power grid
 source $::env(LEVEL_DIR)/pdn.tcl
 global_connect

@@ -39,6 +39,17 @@ tee -file $summary -append {report_worst_slack -min -digits 1}
 tee -file $summary -append {report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20}
 tee -file $summary -append {report_design_area}
 
+# SRAM clock gate enables
+# Clocks are ideal here, so a gate's clock input is seen at the registers' time. On the tree
+# it comes earlier by the macro's lead over its registers and the gate's own delay at SS, so
+# the enable paths are read with that budget as the latency of each gate's clock input.
+set gate_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ ICGx5*"] -filter "name == CLK"]
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICGx5*"] -filter "name == ENA"]
+set_clock_latency [expr {-($::env(MACRO_CLOCK_LEAD) + $::env(MACRO_GATE_DELAY))}] $gate_clocks
+tee -file $reports/3_place_enables.txt -quiet [list report_checks -path_delay max -to $gate_enables \
+  -group_path_count [llength $gate_enables] -endpoint_path_count 1 -format full_clock_expanded -digits 1]
+unset_clock_latency $gate_clocks
+
 # Vt mix
 set counts [dict create LVT 0 RVT 0 SLVT 0]
 set logic_cells 0

@@ -240,6 +240,12 @@ if [ "$level" = fcu_bank ]; then
   else
     cannot_build port_order
   fi
+  # The metadata read clock gate moves 12 um east, away from its pin.
+  if edit_database macro_gate move-inst "$placed_db" u_meta.u_read_gate.u_icg 12 0; then
+    expect_fail macro_gate "FAIL u_meta.u_macro/rclk gate u_meta.u_read_gate.u_icg fixed within 10 um" check_floorplan "$work/macro_gate.odb"
+  else
+    cannot_build macro_gate
+  fi
 else
   # A pixel 0 and a pixel 1 color bit trade lanes, an AHB input leaves the west channel,
   # and u_bank2 moves 2 um south, which widens its channel to u_bank0.
