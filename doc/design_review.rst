@@ -159,7 +159,9 @@ Late change in metal (release 1.2)
 
 These cases come from the plan's review, *Rieti-FCU design review*, section Late change in
 metal, and concern the change of ``STATUS`` bit 2 made with spare cells on the 1.0 GHz top
-(revision ``mfix``, R18).
+(revision ``mfix``, R18). The files named here are those of release 1.2's commit ``6650a3c``.
+Release 2.0 keeps the metal-fix scripts under ``eco/metal/``, and the stall test now runs in the
+base's own design descriptions (``+test=ahb,frag_stall_status``).
 
 .. list-table::
    :header-rows: 1

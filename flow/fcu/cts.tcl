@@ -353,8 +353,14 @@ foreach corner {ss ff} {
 # Lane i of the join takes bank i's drained colors. In release 1.1 the tree clocked lane 1's
 # registers 22.4 ps later than 1.0's had, while bank 1's launch stayed, and hold repair put
 # 201 buffers on those paths. A leaf whose lane registers come more than 10 ps after their
-# bank's registers is fed from one level higher, where that brings them nearer.
+# bank's registers is fed from one level higher, through a buffer of its own beside the upper
+# driver. In a trial the leaf hung on the upper net directly came 30 to 35 ps earlier, too far,
+# and its wire slowed every register under that net, so that the port registers' spread at SS
+# went from 16.3 to 25.7 ps. A change stays only if it brings the lane nearer its bank, keeps
+# the port registers within 20 ps of the clock's mean (or within their spread before the step,
+# if that is wider) and keeps the leaf's clock pins within 75 ps of slew at SS.
 set lane_limit 10.0
+set lane_slew_limit 75.0
 proc median {values} {
   set sorted [lsort -real $values]
   set count [llength $sorted]
@@ -364,26 +370,43 @@ proc median {values} {
   return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
 }
 
-proc lane_leaves {bank} {
+# Lane registers by leaf net, with their arrivals at SS and their worst clock pin slew, and the
+# furthest port register from the clock's mean at SS and FF
+proc lane_state {bank} {
   lassign [::clock_arrival::measure clk] name pins means
   set leaves {}
+  set slews {}
+  set furthest 0.0
   dict for {pin corners} $pins {
     set register [get_name [$pin instance]]
     if {[dict exists [dict get $::facing $bank] $register] && [string match u_join.* $register]} {
-      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [expr {1e12 * [dict get $corners ss]}]
+      set leaf [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend leaves $leaf [expr {1e12 * [dict get $corners ss]}]
+      set slew [get_property $pin slew_max]
+      if {![dict exists $slews $leaf] || $slew > [dict get $slews $leaf]} {
+        dict set slews $leaf $slew
+      }
+    }
+    if {[dict exists $::ports $register]} {
+      foreach corner {ss ff} {
+        set furthest [expr {max($furthest, abs(1e12 * ([dict get $corners $corner] - [dict get $means $corner])))}]
+      }
     }
   }
-  return $leaves
+  return [list $leaves $slews $furthest]
 }
 
 proc bank_arrival {bank corner} {
   return [expr {[clock_arrival_ps [get_pins $bank/clk] $corner] + [dict get $::bank_insertion $corner]}]
 }
 
+set lane_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set lane_buffers 0
 set raised 0
 foreach bank $banks {
   set target [bank_arrival $bank ss]
-  dict for {leaf arrivals} [lane_leaves $bank] {
+  lassign [lane_state $bank] leaves slews furthest_before
+  dict for {leaf arrivals} $leaves {
     set offset [expr {[mean $arrivals] - $target}]
     if {$offset <= $lane_limit} {
       continue
@@ -395,17 +418,33 @@ foreach bank $banks {
     if {$upper eq "" || [$upper findITerm A] eq "NULL"} {
       continue
     }
+    incr lane_buffers
+    set lane_buffer [odb::dbInst_create $block $lane_master clklane_$lane_buffers]
+    set lane_net [odb::dbNet_create $block clknet_lane_$lane_buffers]
+    $lane_net setSigType CLOCK
+    lassign [$upper getLocation] upper_x upper_y
+    $lane_buffer setLocation [expr {$upper_x + [[$upper getMaster] getWidth]}] $upper_y
+    $lane_buffer setPlacementStatus PLACED
+    [$lane_buffer findITerm A] connect [[$upper findITerm A] getNet]
+    [$lane_buffer findITerm Y] connect $lane_net
     $input disconnect
-    $input connect [[$upper findITerm A] getNet]
+    $input connect $lane_net
     estimate_parasitics -placement
-    set moved [expr {[mean [dict get [lane_leaves $bank] $leaf]] - $target}]
-    if {abs($moved) < abs($offset)} {
+    lassign [lane_state $bank] moved_leaves moved_slews furthest
+    set moved [expr {[mean [dict get $moved_leaves $leaf]] - $target}]
+    set slew [dict get $moved_slews $leaf]
+    if {abs($moved) < abs($offset) && $furthest <= max(20.0, $furthest_before) && $slew <= $lane_slew_limit} {
       incr raised
-      puts [format "cts: %s leaf %s from %+.1f to %+.1f ps against %s's registers" $bank [$buffer getName] $offset $moved $bank]
+      puts [format "cts: %s leaf %s from %+.1f to %+.1f ps against %s's registers, port registers within %.1f ps, slew %.1f ps" \
+        $bank [$buffer getName] $offset $moved $bank $furthest $slew]
     } else {
       $input disconnect
       $input connect $parent
+      odb::dbInst_destroy $lane_buffer
+      odb::dbNet_destroy $lane_net
       estimate_parasitics -placement
+      puts [format "cts: %s leaf %s stays: %+.1f ps against %s's registers when raised, port registers within %.1f ps, slew %.1f ps" \
+        $bank [$buffer getName] $moved $bank $furthest $slew]
     }
   }
 }

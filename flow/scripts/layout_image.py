@@ -50,16 +50,22 @@ styles = [
     ("macros", 0x2a4d69, 0x10202c, 0),
     ("pins", 0x20a040, 0x20a040, 0),
     ("spares", 0xe07000, 0xa04000, 0),
+    ("gates", 0xd0107a, 0x800040, 0),
 ]
 layers = {name: picture.layer(index, 0) for index, (name, *_rest) in enumerate(styles)}
 
-# Spare groups are drawn 3 um larger than they are, so that they show at this scale.
+# Spare groups and the SRAM clock gates are drawn 3 um larger than they are, so that they
+# show at this scale.
 canvas.shapes(layers["die"]).insert(die)
 spares = []
+gates = []
 for inst in top.each_inst():
     name = inst.cell.name
     if str(inst.property("name")).startswith("spare_"):
         spares.append(inst.bbox().enlarged(int(1.5 / layout.dbu), int(1.5 / layout.dbu)))
+        continue
+    if name.startswith("ICGx5"):
+        gates.append(inst.bbox().enlarged(int(1.5 / layout.dbu), int(1.5 / layout.dbu)))
         continue
     kind = "macros" if name in macros else "blocks" if name in blocks else "taps" if name.startswith("TAPCELL") else "cells"
     canvas.shapes(layers[kind]).insert(inst.bbox())
@@ -80,6 +86,8 @@ for info in layout.layer_infos():
 
 for box in spares:
     canvas.shapes(layers["spares"]).insert(box)
+for box in gates:
+    canvas.shapes(layers["gates"]).insert(box)
 
 # Rendering
 # The image takes the die's aspect, so the outline fills it.
