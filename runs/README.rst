@@ -269,6 +269,26 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0
      - 2,126 (14,327 cells)
      - R18
+   * - release 2.0 trial, bank with SRAM clock gates on the tree nets
+     - fcu_bank
+     - global route
+     - 0 (worst +106.8)
+     - 0
+     - +8.0 at FF
+     - not kept
+     - not run
+     - 3,564 (24,608 cells, 1,217 hold buffers)
+     - R19
+   * - release 2.0 trial, bank with a buffer for each SRAM clock gate
+     - fcu_bank
+     - global route
+     - 0 (worst +101.4)
+     - 0
+     - +8.2 at FF
+     - 0
+     - not run
+     - 3,540 (24,273 cells, 875 hold buffers)
+     - R19
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation
