@@ -17,6 +17,11 @@ set block [ord::get_db_block]
 # Constraints and parasitics
 # Every net keeps the extracted parasitics of the round's input, one SPEF for both corners
 # as the kit has one set of rules. Repair estimates only the nets that it changes.
+# The SDC measures the clock arrivals for its port budgets while it is read, so the SPEF goes
+# in first, as in sign-off, and again after the SDC's port loads.
+foreach corner {ss ff} {
+  read_spef -corner $corner $input.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FUNC)
 set_propagated_clock [all_clocks]

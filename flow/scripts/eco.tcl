@@ -17,6 +17,14 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
+# Parasitics and constraints
+# The SDC takes its port budgets from the clock arrivals that it measures while it is read,
+# so the SPEF goes in first. Read before it, the bank's inputs counted from a register 3.2 ps
+# later at FF than sign-off's, and the routed repair saw scan_in[2] 3.2 ps kinder. The SPEF
+# is read again after the SDC, whose port loads reach a loaded net only then.
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

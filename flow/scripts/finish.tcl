@@ -2,9 +2,6 @@
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(BUILD_DIR)/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 
 set reports $::env(BUILD_DIR)/reports
 set stage 6_final
@@ -20,6 +17,18 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $::env(BUILD_DIR)/6_final.v
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
+}
+
+# Constraints
+# The SDC takes its port budgets from the clock arrivals that it measures while it is read, so
+# it comes after the parasitics, as in sign-off. Read before them, the bank's reference
+# register was 3.2 ps later at FF, and the report read scan_in[2] 3.2 ps kinder. The SPEF is
+# read again, because the SDC's port loads reach a loaded net only then.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
 }
