@@ -15,4 +15,31 @@ module fcu_macro_clock_gate (
     .GCLK (gated_clk)
   );
 
+`ifndef SYNTHESIS
+  // The gated clock must pulse in exactly the cycles whose edge found the enable or the test
+  // enable high. A gate that runs in other cycles changes no stored value, only power, so no
+  // output of the block can show it. The first three cycles are left out, since the latch of the
+  // cell starts unknown.
+  logic [1:0]  started = 2'd0;
+  logic        expected_pulse;
+  logic [31:0] pulses = 32'd0;
+  logic [31:0] checked_pulses = 32'd0;
+
+  always @(posedge clk) begin
+    expected_pulse <= enable || test_enable;
+    if (started != 2'd3)
+      started <= started + 2'd1;
+  end
+
+  always @(posedge gated_clk)
+    pulses <= pulses + 32'd1;
+
+  always @(negedge clk) begin
+    if (started == 2'd3 && !$isunknown(expected_pulse) && (pulses != checked_pulses) != expected_pulse)
+      $error("%m: gated clock %s in a cycle with enable %b and test enable %b",
+             pulses != checked_pulses ? "ran" : "stopped", enable, test_enable);
+    checked_pulses <= pulses;
+  end
+`endif
+
 endmodule
