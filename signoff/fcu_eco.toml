@@ -57,8 +57,8 @@ reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave
 # Clock-domain crossings between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["settings_valid_reg", "u_control.core_status[*]_reg", "u_control.u_command.command_ack_reg", "u_control.u_command.command_request_reg", "u_control.u_settings.settings_ack_reg", "u_control.u_settings.settings_request_reg", "u_control.u_command.core_running_reg"]
-reason = "two-flop synchronizers of the settings and counter handshakes, the core's status bits, its settings-valid flag and its running flag"
+from = ["settings_valid_reg", "u_control.core_status[*]_reg", "u_control.u_command.command_ack_reg", "u_control.u_command.command_request_reg", "u_control.u_settings.settings_ack_reg", "u_control.u_settings.settings_request_reg", "u_control.u_command.core_running_reg", "u_control.core_stall_reg"]
+reason = "two-flop synchronizers of the settings and counter handshakes, the core's status bits and stall bit, its settings-valid flag and its running flag"
 
 [[crossing]]
 scheme = "reset"
