@@ -217,6 +217,76 @@ base's own design descriptions (``+test=ahb,frag_stall_status``).
        ``6650a3c`` from an empty build folder passed ``record`` (16 of 16) and made the same top
        database, byte for byte
 
+Power recovery (release 2.0)
+----------------------------
+
+These cases come from the plan's review, *Rieti-FCU design review*, section Power recovery
+(release 2.0), and concern the gating of every SRAM clock by its access on the new base
+revision (R19, R20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The blender's ``ICGx1`` on a 25 fF macro clock pin gives about 203 ps of rise at TT and
+       174 to 184 ps of delay at SS: every gated pin breaks the clock-pin slew limit, and the
+       macros are clocked about 160 ps late.
+     - serious
+     - A gate of its own for each pin, the kit's ``ICGx5``
+       (``rtl/common/fcu_macro_clock_gate.sv``), fixed within 10 um of the pin, with its delay
+       budgeted in the tree.
+     - The tree stage's ``4_cts_macro_gates.txt``: slew 41.4 to 43.5 ps at TT on all 15 pins of
+       the two levels (limit 60 ps), 30.1 to 31.4 ps at FF in the bank; gate delay 71.4 to
+       85.1 ps at SS in the bank; sign-off's ``clocks`` and ``electrical`` pass at both levels
+       (R19, R20)
+   * - PR-2
+     - The tree step looks for register leaves below the macro pin's net, which is now the
+       gate's output, and stops; and the plan asked both to balance the macro pin with its
+       registers and to keep the metadata read no later than in 1.2.
+     - serious
+     - The step takes the gate's clock input off the tree and feeds it afterwards, through a
+       buffer of its own, from the level that keeps the pin's 1.2 arrival, measured on a
+       temporary copy of 1.2's buffer; the metadata read clock takes the nearest level that is
+       not later.
+     - ``4_cts_macro_clocks.txt``: bank pins -6.4 to +15.6 ps from their targets at SS, top
+       -16.0 to +12.6 ps; metadata read clock 222.2 ps against 226.6 ps in 1.2; worst SRAM read
+       path at the tree stage +220.6 ps against 1.2's +216.8 ps (R19, R20)
+   * - PR-3
+     - The power basis counted the SRAMs' fixed per-macro power and leakage as if gating could
+       remove them.
+     - minor
+     - The saving is predicted from the clock pins alone, 2.58 mW a pin times its idle share,
+       less the gates' own power.
+     - ``tests/power/run.sh`` and ``flow/scripts/power_prediction.py`` before layout: bank
+       30.62 mW and top 151.52 mW predicted; sign-off measured 30.53 and 151.13 mW (R19, R20)
+   * - PR-4
+     - The metadata read port also reads on every replay, about 2,176 reads a tile, so it is
+       busy in about 69% of cycles, not 53%.
+     - minor
+     - The workload's counts decide under the 80% rule.
+     - The counts: 8,700 reads in 12,930 cycles (67.3%), 2,175 a tile; no pin above 80%, so all
+       are gated (R19)
+   * - PR-5
+     - Placement times with ideal clocks and cannot see that the gate's clock comes earlier than
+       the macro's by the gate's delay.
+     - minor
+     - Placement reads the enable paths with 105 ps taken off each gate's clock; the tree stage
+       judges them with propagated clocks at both targets.
+     - ``3_place_enables.txt``: +179.0 ps at worst in the bank; ``4_cts_macro_gates.txt``:
+       bank +188.6 ps at 960 MHz and +147.0 ps at 1.0 GHz, top +271.5 and +229.8 ps (R19, R20)
+   * - PR-6
+     - The scan shift simulation models only ``ICGx1``.
+     - minor
+     - ``tests/scan/clock_gate.sv`` models ``ICGx5`` as well.
+     - The scan shift simulation through every chain on the final netlists, in ``make signoff``
+       (R20)
+
 Status in this revision
 -----------------------
 

@@ -424,7 +424,9 @@ Every SRAM clock pin is driven by its own clock gate (see Memories). The gate st
 10 um of its macro's clock pin and is fixed there at the floorplan
 (``flow/scripts/macro_gates.tcl``), to keep the 25 fF pin on a short wire. The clock tree step
 feeds the gate's clock input from the level of the register tree that keeps the pin's arrival of
-release 1.2, about 20 ps ahead of the registers around the macro (``flow/scripts/cts.tcl``). We
+release 1.2, about 20 ps ahead of the registers around the macro (``flow/scripts/cts.tcl``),
+through a ``BUFx4`` of its own beside that level's driver, because a tree net that also carries
+the long wire to the gate comes later at every register below it (R19). We
 keep that lead because it is useful skew both ways. It saves hold buffers on the SRAM inputs,
 and it gives slack to the SRAM read paths, which are the bank's longest.
 

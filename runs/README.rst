@@ -289,6 +289,26 @@ the standard-cell area without macros. The records beside this table give the ca
      - not run
      - 3,540 (24,273 cells, 875 hold buffers)
      - R19
+   * - release 2.0 first full run, bank (--record)
+     - fcu_bank
+     - GDS, full sign-off (PASS)
+     - 0 (worst +106.2)
+     - 0
+     - +7.4 at FF
+     - 0
+     - 0
+     - 3,547 (24,303 cells, 905 hold buffers)
+     - R20
+   * - release 2.0 first full run, top (--record)
+     - fcu
+     - GDS, full sign-off (crossings failed on an unlisted synchronizer, since listed)
+     - 0 (worst +46.3)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 2,101 (13,723 cells, 742 hold buffers)
+     - R20
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation

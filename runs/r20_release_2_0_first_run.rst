@@ -1,0 +1,81 @@
+R20 Release 2.0: first full run, recording both revisions
+=========================================================
+
+The figures of release 2.0 move far beyond ``record``'s 2% (the bank's power falls by 28%), so
+the release needs two full runs: this one, which builds every level of both revisions from an
+empty folder and writes their figures into ``runs/signoff.csv`` with ``--record``, and then the
+release run at the release commit, which must reproduce them.
+
+How it was run
+--------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` started at 17:02 on a fresh clone of
+``b5dffc0`` with an empty build folder. While the bank was being routed, the clone was moved to
+``06463b2``, whose changes touch the top's tree step (``flow/fcu/cts.tcl``, the join lanes of
+R19), the layout picture script and documents; no input of the bank's stages changed, and the
+top's stages had not started. The bank reached GDS with its views at 18:30 and the top at 19:39.
+Other jobs shared the machine: release 1.2's layouts were rebuilt beside it on 4 to 8 threads
+for the figures before the change, and the bench, mutants and coverage of both levels ran once.
+
+The top's first sign-off failed one check, ``crossings``: the stall bit's register
+``u_control.core_stall_reg`` into its synchronizer had no ``[[crossing]]`` entry, which release
+1.2 had only in ``fcu_mfix``'s configuration. The entry was added to the top's two
+configurations (``ac54581``) and copied into the clone before the ECO revision's sign-off.
+
+Sign-off of the base revision
+-----------------------------
+
+Both runs with ``--record``, which writes the figures instead of comparing them::
+
+   SIGNOFF PASS fcu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+     faults, record
+   SIGNOFF FAIL fcu (not signed off): 27 passed; failed: crossings; not applicable: lock,
+     frozen, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in a clone outside the project's folder, where nothing is compared.
+The goals on ``power_mw`` passed at both levels.
+
+================================  ==============  ===============  ==============  ===============
+Figure (sign-off)                 ``fcu_bank``    release 1.2      ``fcu``         release 1.2
+================================  ==============  ===============  ==============  ===============
+setup at SS                       +106.2 ps       +135.1 ps        +46.3 ps        +43.5 ps
+hold at FF                        +7.4 ps         +4.9 ps          +8.1 ps         +8.0 ps
+power at TT (goal)                30.53 mW (33.7) 42.14 mW         151.13 mW       211.69 mW
+                                                                   (169.3)
+predicted (R19)                   30.62 mW                         151.52 mW
+cell area                         3,546.8 um2     3,564.0 um2      2,101.5 um2     2,125.8 um2
+synthesized cells                 21,167          21,199           10,696          10,695
+wire length                       151,678 um      152,212 um       178,296 um      179,534 um
+hold buffers (flow)               905             1,111 (R17)      742             1,105 (R17)
+================================  ==============  ===============  ==============  ===============
+
+Power by group at TT, from sign-off's instance listing (``flow/scripts/power_groups.py``; the
+macro clock pins from the access counts of R19 at 2.58 mW a pin, the rest of each macro's listed
+power beside it)::
+
+   group                   fcu_bank     fcu
+   macro clock pins            6.48    6.42
+   other macro power           0.87    0.69
+   fixed macro power          12.50   14.00
+   clock tree and gates        4.18    3.81
+   registers                   4.34    3.18
+   logic                       2.16    0.90
+   banks                               122.12
+   total                      30.53  151.13
+
+The top's power counts each bank at its own run's figure.
+
+The tree stage
+--------------
+
+The bank's tree stage reproduced R19's second attempt exactly. At the top the eight gates came
+within -16.0 to +12.6 ps of their targets at SS, from three to five levels above the leaf, with
+slew 41.4 to 43.4 ps at TT. The enable paths had +271.5 ps at SS and 960 MHz at worst (+229.8 ps
+at 1.0 GHz) and the worst SRAM read path +433.3 ps (+391.6 ps). The register branch took 4 delay
+stages, worst bank offset 11.0 ps. The join lanes step fed 13 leaves from one level higher, and
+the lanes' median arrival at SS came -2.5, +8.4, +0.4 and +8.9 ps from their banks' registers
+(``4_cts_join_lanes.txt``). At the finished top the port registers lie within 13.0 ps of the
+clock's mean at SS (22.9 ps in R17) and 9.7 ps at FF.
+
+The bank's routes again of wires that end on a gcell line took one pass: one net after the
+first route, none after the second.
