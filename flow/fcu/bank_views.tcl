@@ -66,6 +66,24 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $views/$::env(DESIGN)_$corner.lib
 
+# Input slew limit
+# The timing model gives the inputs no slew limit, so the top's repair never saw the port
+# buffer behind each bank pin. In R20 flat timing found 348.7 ps at u_bank2's scan_in[2] port
+# buffer against the kit's 320 ps, with 326.9 ps at the bank's pin. Every input takes 250 ps,
+# which leaves the bank's own wire to its port buffer room to add as much again.
+set view_path $views/$::env(DESIGN)_$corner.lib
+set view_in [open $view_path]
+set view_text [read $view_in]
+close $view_in
+set limited [regsub -all {(\n *)direction : input;} $view_text "\\1direction : input;\\1max_transition : 250;" view_text]
+if {$limited == 0} {
+  error "bank_views: no input pin in $view_path"
+}
+set view_out [open $view_path w]
+puts -nonewline $view_out $view_text
+close $view_out
+puts "bank_views: $limited inputs limited to 250 ps of slew"
+
 # Abstract
 # One session writes it; the outline, pins and blockages are the same at every corner.
 if {$corner eq "SS"} {
