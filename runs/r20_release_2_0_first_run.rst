@@ -79,3 +79,25 @@ clock's mean at SS (22.9 ps in R17) and 9.7 ps at FF.
 
 The bank's routes again of wires that end on a gcell line took one pass: one net after the
 first route, none after the second.
+
+Own checks and simulations
+--------------------------
+
+Own checks, their negative cases, the four-state reset simulation and the scan shift
+simulation through every chain of both finished levels (the gate model of ``ICGx5`` included,
+SCAN PASS) passed. Flat timing failed on one slew::
+
+   corner mode      setup setup TNS     hold  hold TNS bank hold  crossing   slew
+   SS     func       38.2       0.0     22.1       0.0      22.5       0/1      1
+   FF     func      233.2       0.0      8.1       0.0       8.1       0/0      1
+
+   u_bank2/port_buffer_scanin2/A         320.00  348.71  -28.71 (VIOLATED)
+
+The top's scan net into ``u_bank2/scan_in[2]`` is long, and the bank's timing view, written by
+``write_timing_model``, gives its inputs no slew limit, so neither the top's repair nor either
+level's sign-off saw the bank's port buffer behind the pin. Read with a view whose inputs carry
+the kit's 320 ps, the top's own timer reports 326.9 ps at the pin; the bank's wire to its port
+buffer adds the rest. ``flow/fcu/bank_views.tcl`` now gives every bank input 250 ps, which leaves
+that wire its room, and the views are otherwise unchanged (the SS view differs only in its 96
+new lines). The boundary balance passed: the banks' registers are +3.9 to +15.9 ps from the top
+registers facing them.
