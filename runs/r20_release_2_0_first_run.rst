@@ -101,3 +101,47 @@ buffer adds the rest. ``flow/fcu/bank_views.tcl`` now gives every bank input 250
 that wire its room, and the views are otherwise unchanged (the SS view differs only in its 96
 new lines). The boundary balance passed: the banks' registers are +3.9 to +15.9 ps from the top
 registers facing them.
+
+Flow fixes that ride along
+--------------------------
+
+These were traced on release 1.2's bank and top, rebuilt at ``a156840`` beside this run, and
+are in the release commit but not in this run's layouts (the first two change the routed bank).
+
+**The bank's hold on ``scan_in[2]``.** Sign-off read +4.9 ps at FF and the flow +8.0 ps on the
+same path. Library set, parasitics, driving cell, input delay, uncertainty, derates and the
+data and capture times matched to 0.1 ps. Only the register that the input delay counts from
+differed::
+
+   flow      130.2 ps  u_evict.flags[107]_reg/CLK          slack 8.1
+   sign-off  127.0 ps  u_blender.carry_row_q[298]_reg/CLK  slack 4.9
+
+The SDC picks that register (the one nearest the mean arrival) while it is read, and the routed
+repair and the final report read it before the parasitics, on clock wires without them. Read
+after the SPEF, the flow gives exactly sign-off's register and +4.9 ps. Loading both corners in
+one session moves it by 0.5 ps more. The routed repair, the final report and the ECO round now
+read the SPEF first; on 1.2's bank the repair then adds 2 cells, one of them a hold buffer on
+``scan_in[2]``, and the final report reads +5.4 ps.
+
+**The routes again of wires that end on a gcell line.** On 1.2's bank all five such nets were
+scan pins of ``SDFHx1``, whose 1.02 um M2 bar ends 5 to 23 nm past a gcell line. The first pass
+moved four. ``net2463`` (``evict_coverage[2]_reg/SE``) came back at the same point after every
+later route, two in the route stage and two in the routed repair, and those three passes took
+62 min 45 s of the bank's 2 h 13 min build on 8 threads, with other jobs on the machine. The
+passes now stop once every net left ends where it did before its last route. On 1.2's bank
+that gave the same databases (the DEFs of both stages are identical) without the wasted passes,
+and the routed repair still routed its 51 nets with no stop. This run's 2.0 bank needed one
+pass anyway.
+
+**The top's hold margin.** ``make signoff`` runs without ``LEVEL``, so its own make reads the
+bank's ``backend.mk`` and exports ``HOLD_MARGIN = 15``, and the top's make inherited it through
+``HOLD_MARGIN ?= 10``. ``make -n -p`` at ``9a73f82``::
+
+   make signoff THREADS=12 ...   top make:  # environment  HOLD_MARGIN = 15
+   make LEVEL=fcu gds THREADS=12            # makefile (from 'flow/backend.mk') HOLD_MARGIN = 10
+
+So every release run repaired the top at 15 ps, and R18's rebuild of 1.0's top with
+``make LEVEL=fcu gds`` at 10 ps gave 725 hold buffers against R16's 815; the trace of R18 set a
+top repaired at 10 ps against one repaired at 15 ps. The top now sets 15 ps itself, and
+``flow/backend.mk`` no longer takes a margin from the environment. Threads were 12 in both, and
+the order of targets is the same.
