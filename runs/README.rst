@@ -309,6 +309,26 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0
      - 2,101 (13,723 cells, 742 hold buffers)
      - R20
+   * - release 2.0 first full run, ECO bank round 1 at 1.0 GHz, no edit (--record)
+     - fcu_bank
+     - GDS, full sign-off (PASS)
+     - 0 (worst +64.5)
+     - 0
+     - +7.4 at FF
+     - 0
+     - 0
+     - 3,547 (24,303 cells)
+     - R20
+   * - release 2.0 first full run, ECO top round 1 at 1.0 GHz, no edit (--record)
+     - fcu
+     - GDS, full sign-off (PASS)
+     - 0 (worst +25.5)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 2,101 (13,723 cells)
+     - R20
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation

@@ -80,6 +80,29 @@ clock's mean at SS (22.9 ps in R17) and 9.7 ps at FF.
 The bank's routes again of wires that end on a gcell line took one pass: one net after the
 first route, none after the second.
 
+Sign-off of the ECO revision
+----------------------------
+
+The ECO revision's rounds at 1.0 GHz found no path below their margins and changed 0 instances
+at either level (0.00% of 24,303 and 13,723 base instances, budget 3%), with the power grid as
+in the base. Both runs with ``--record``::
+
+   SIGNOFF PASS fcu_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels,
+     faults, record
+   SIGNOFF PASS fcu_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+=====================  ======================  ======================
+Figure (sign-off)      ``fcu_bank_eco``        ``fcu_eco``
+=====================  ======================  ======================
+setup at SS            +64.5 ps (1.2: +93.4)   +25.5 ps (1.2: +22.7)
+hold at FF             +7.4 ps (1.2: +4.9)     +8.1 ps (1.2: +8.0)
+power at TT (goal)     31.25 mW (34.7)         154.61 mW (174.2)
+release 1.2            43.35 mW                217.73 mW
+predicted (R19)        31.34 mW                155.00 mW
+=====================  ======================  ======================
+
+The ECO top's ``crossings`` passed with the stall bit's entry, added before its run.
+
 Own checks and simulations
 --------------------------
 
