@@ -17,7 +17,7 @@ function = "test register, samples the inverter"
 pins = { D = "fix_test_out" }
 
 [[pin]]
-instance = "port_buffer_ahb_rdata_2"
+instance = "port_buffer_ahb_rdata_3"
 pin = "A"
 net = "fix_test_out"
 reason = "test read path, the port buffer takes the inverter"
