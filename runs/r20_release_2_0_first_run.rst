@@ -168,3 +168,43 @@ So every release run repaired the top at 15 ps, and R18's rebuild of 1.0's top w
 top repaired at 10 ps against one repaired at 15 ps. The top now sets 15 ps itself, and
 ``flow/backend.mk`` no longer takes a margin from the environment. Threads were 12 in both, and
 the order of targets is the same.
+
+The rest of the run
+-------------------
+
+The ECO revision's own checks and negative cases passed. Flat timing at 1.0 GHz failed on the
+same slew (``u_bank2/port_buffer_scanin2/A``, 348.7 ps at SS, 325.3 ps at FF, limit 320 ps),
+since the ECO revision keeps the base top's wires; setup +17.3 ps at SS and hold +8.1 ps at FF.
+The metal-fix checks' negative cases first failed to build two of their bad copies: the test
+mapping, written against release 1.2's top, named ``port_buffer_ahb_rdata_2``, and 2.0's
+``ahb_rdata[2]`` has no port buffer. With ``port_buffer_ahb_rdata_3`` (``07c7196``) all 18 cases
+went as expected on this run's 1.0 GHz top (``make metal-fix-negative``, 0 cases wrong). The
+test mapping names nets of this netlist (``_03627_``, ``_03982_``), so a new synthesis must be
+checked against it again.
+
+``make signoff`` ended at 21:42 with these status lines::
+
+   pass  fcu_bank to GDS                pass  signoff fcu_bank_eco
+   pass  fcu to GDS                     pass  signoff fcu_eco
+   pass  signoff fcu_bank               pass  own checks fcu_bank_eco
+   FAIL  signoff fcu (crossings)        pass  own checks fcu_eco
+   pass  own checks fcu_bank            pass  ECO negative cases
+   pass  own checks fcu                 FAIL  flat timing func (1.0 GHz)
+   pass  negative cases fcu_bank        FAIL  flat timing shift (1.0 GHz)
+   pass  negative cases fcu             FAIL  metal fix checks negative cases
+   pass  four-state reset simulation
+   pass  scan shift simulation
+   FAIL  flat timing
+   pass  flat timing negative cases
+
+The figures of all four levels are in ``runs/signoff.csv`` (rows of release 1.2's revision
+``mfix`` removed with its configuration).
+
+What is left for the release
+----------------------------
+
+The release run from an empty folder at the release commit, with ``--release``. It takes the
+view fix, the two flow fixes and the crossing entry, and must show the top's repair buffering
+the net into ``u_bank2/scan_in[2]``, flat timing passing, every level SIGNOFF PASS and
+``record`` within 2% of these rows.
+

@@ -64,6 +64,11 @@ new base stand open until that run passes.
 Each ECO round at 1.0 GHz found no path below its margin and changed 0 instances at either
 level (0.00% of the base's, budget 3%).
 
+The run's other steps: own checks, negative cases, the four-state reset simulation and the
+scan shift simulation passed; flat timing failed at both targets on one slew (open items); the
+metal-fix checks' negative cases, whose test mapping named a port buffer of release 1.2's top,
+passed all 18 cases once it was mended (R20).
+
 Power at TT on the locked workload, the same activity as release 1.2's, against the
 prediction made from the access counts before any layout (R19). A top counts each bank at its
 own run's figure.
