@@ -347,6 +347,12 @@ at the bank's ports. Inside, the bank's clock now reaches 7 clock gates where it
 clock pins before. Reading the netlist, the chip team will find an ``ICGx5_ASAP7_75t_R`` before
 every SRAM clock pin, in the banks and in the top alike.
 
+The bank's timing views also give every input a slew limit of 250 ps, tighter than the kit's
+320 ps, which leaves room for the bank's own wire from the pin to its port buffer. A top that
+uses the views will see a long net into a bank pin as a slew violation and buffer it. Release
+2.0's first run showed why: without the limit, flat timing found 348.7 ps at the port buffer
+behind ``u_bank2/scan_in[2]`` (R20).
+
 
 Estimates and open items
 ------------------------
