@@ -142,20 +142,21 @@ Each domain can be reset alone while the other runs. The cycle-by-cycle behaviou
 =================  ==========================================  ==========================================
 Reset              Shader core and tile writer (``clk``)       Fabric (``hclk``)
 =================  ==========================================  ==========================================
-``rst_n`` low,     ``frag_ready`` and ``wb_valid`` fall just   Every access completes with OKAY. A
-at least 16        after the second edge at which the          counter read returns 0 without waiting,
-``clk`` cycles     synchronizer sees the low. Every quad       a counter write is dropped, and a
-                   taken up to then and every tile not yet     settings write is kept and sent to the
-                   written back are lost. ``wb_valid`` can     core after the reset.
-                   fall in the middle of a tile, without a
+``rst_n`` low,     ``frag_ready`` and ``wb_valid`` fall just   Every access completes with OKAY. Once
+at least 16        after the second edge at which the          the fabric side sees the reset, a
+``clk`` cycles     synchronizer sees the low. Every quad       counter read returns 0 without waiting,
+                   taken up to then and every tile not yet     a counter write is dropped, and a
+                   written back are lost. ``wb_valid`` can     settings write is kept and sent to the
+                   fall in the middle of a tile, without a     core after the reset.
                    transfer.
-``rst_n`` rises    ``frag_ready`` rises within 256 ``clk``     Counters read 0. ``CLEAR_COLOR`` and
-                   cycles, once the banks have cleared their   ``MODE`` keep their values.
-                   slot state and the settings have been
-                   sent again.
-``hresetn`` low,   No effect. Quads are taken, tiles are       ``ahb_readyout`` is 1 and no transfer is
-at least 16        written back and counters count.            taken.
-``hclk`` cycles
+``rst_n`` rises    ``frag_ready`` rises once the banks have    Counters read 0, and a counter write
+                   cleared their slot state and the settings   just after the release may still be
+                   have been sent again, within the bound of   dropped. ``CLEAR_COLOR`` and ``MODE``
+                   *Rieti-FCU interface*, section              keep their values.
+                   Latencies.
+``hresetn`` low,   No effect. Quads are taken, tiles are       From the first ``hclk`` edge that samples
+at least 16        written back and counters count.            the low, no transfer is taken and
+``hclk`` cycles                                                ``ahb_readyout`` is 1.
 ``hresetn`` rises  Later tiles use the reset values of         An address phase in the first ``hclk``
                    ``CLEAR_COLOR`` and ``MODE``, under the     cycle after the release is served.
                    settings latency rule.

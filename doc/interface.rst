@@ -122,7 +122,8 @@ Offset   Name                  Access  Reset        Contents
 0x0C     ``DISCARD_OCCLUDED``  RW      0x00000000   slots freed by occlusion clearing
 0x10     ``EVICTIONS``         RW      0x00000000   slots blended into the tile color before
                                                     tile end
-0x14     ``STATUS``            R       0x00000000   bit 0 a tile is open, bit 1 a drain or
+0x14     ``STATUS``            R       0x00000000   bit 0 a tile has quads in the banks and its
+                                                    drain has not started, bit 1 a drain or
                                                     writeback is running, bit 2 the fragment
                                                     port is held back
 other                          none    0x00000000   reads 0, writes are ignored
@@ -144,7 +145,8 @@ Counter writes
    lanes and zero on the others. Writing 0 clears it, and a byte write of 0x5A to offset 0x0D
    loads 0x00005A00. A counter write completes at once unless an earlier counter command is still
    in flight, in which case its data phase waits with ``ahb_readyout`` low until the channel is
-   free.
+   free. A command is in flight until its request and acknowledge have both returned to 0, at
+   most 12 ``hclk`` cycles after its data phase ends.
 
 Counter reads
    A counter read waits with ``ahb_readyout`` low until the core has copied the counter, and then
@@ -206,16 +208,21 @@ Event                                                       Bound
 ==========================================================  ========================================
 settings write (``CLEAR_COLOR`` or ``MODE``) to the tiles   tiles whose first quad is accepted 64 or
 that use it                                                 more ``clk`` cycles after the data phase
-                                                            ends, if no other settings transfer was
-                                                            in flight, and 128 or more in any case
+                                                            ends, if no other settings write ended,
+                                                            and neither reset was released, in the
+                                                            16 ``hclk`` cycles before it, and 128 or
+                                                            more in any case
 counter read, address phase to end of data phase            at most 32 ``hclk`` cycles
 counter write that finds the channel busy                   at most 32 ``hclk`` cycles of wait
-``rst_n`` released to ``frag_ready`` = 1                    at most 256 ``clk`` cycles, with
-                                                            ``hresetn`` high
+``rst_n`` released to ``frag_ready`` = 1                    at most 256 ``clk`` cycles. If
+                                                            ``hresetn`` is low then, ``frag_ready``
+                                                            stays 0 until it rises, and rises within
+                                                            256 ``clk`` cycles of the later of the
+                                                            two releases
 ``hresetn`` released to the reset values in the core        as a settings write at the first
                                                             ``hclk`` edge after the release
-tile-end quad accepted to the tile's last beat              at most 8,192 ``clk`` cycles, with
-                                                            ``wb_ready`` held at 1
+tile-end quad accepted, or the previous tile's last beat    at most 8,192 ``clk`` cycles, with
+if that is later, to the tile's last beat                   ``wb_ready`` held at 1
 quad accepted to ``STATUS`` bit 0                           no bound, the whole ``STATUS`` word is
                                                             compared only when the unit is idle
 fragment port held back, or open again, to ``STATUS``       at most 4 ``hclk`` cycles, both ways,
@@ -264,21 +271,28 @@ belongs to a tile that was open or waiting during the reset. ``rst_n`` must stay
 
 After ``rst_n`` rises, the synchronized release reaches the core two or three edges later. The
 banks then clear their metadata, the settings are sent again from the register file, and
-``frag_ready`` rises within 256 ``clk`` cycles. The first quad offered when ``frag_ready`` is 1
-is taken and processed normally. Its tile uses the register values that were sent again after the
-reset, or newer ones under the settings latency rule. ``CLEAR_COLOR`` and ``MODE`` keep their
-values through a core reset, and the counters read 0 afterwards.
+``frag_ready`` rises within the bound given in Latencies. The first quad offered when
+``frag_ready`` is 1 is taken and processed normally. Its tile uses the register values that were
+sent again after the reset, or newer ones under the settings latency rule. ``CLEAR_COLOR`` and
+``MODE`` keep their values through a core reset, and the counters read 0 afterwards.
+
+The fabric side sees the core reset through two synchronizers, one in each domain. An AHB access
+whose address phase comes 4 ``clk`` and 4 ``hclk`` cycles or more after ``rst_n`` falls is one
+during the core reset (see Requests that meet). A counter write whose data phase ends less than
+4 ``clk`` and 4 ``hclk`` cycles after ``rst_n`` rises may still be dropped.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 ``hresetn`` is a synchronous reset of every fabric flop and must meet the 1.25 ns input budget.
-While it is low the slave takes no transfer, ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and
-``ahb_rdata`` has no meaning. An address phase in the first ``hclk`` cycle after ``hresetn``
-rises is served normally. A fabric reset returns ``CLEAR_COLOR`` and ``MODE`` to their reset
-values and sends them to the core, which from then on behaves as after a settings write at the
-release. The core keeps running through a fabric reset: quads are taken, tiles are written back
-and the counters keep counting. ``hresetn`` must stay low for at least 16 ``hclk`` cycles.
+From the first ``hclk`` edge that samples ``hresetn`` low until it rises, the slave takes no
+transfer, ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and ``ahb_rdata`` has no meaning. In the
+cycle before that edge ``ahb_readyout`` still shows a waited counter access. An address phase in
+the first ``hclk`` cycle after ``hresetn`` rises is served normally. A fabric reset returns
+``CLEAR_COLOR`` and ``MODE`` to their reset values and sends them to the core, which from then on
+behaves as after a settings write at the release. The core keeps running through a fabric reset:
+quads are taken, tiles are written back and the counters keep counting. ``hresetn`` must stay low
+for at least 16 ``hclk`` cycles.
 
 
 Requests that meet
@@ -291,8 +305,10 @@ Two quads to the same pixel back to back                  Applied in acceptance 
                                                           No extra stall.
 Two quads to one metadata word back to back (quads 2k     Applied in acceptance order. No extra stall.
 and 2k+1), or with one quad between (4, 20, 5)
-Two evictions of the same pixel close together            Applied in acceptance order. The bank may hold
-                                                          a cycle longer, which shows only as
+Two evictions of the same pixel close together            Applied in acceptance order. The later fragment
+                                                          is held until the earlier write-back, up to six
+                                                          cycles beyond the eviction's own stall (seven
+                                                          at ``BLEND_SAMPLES`` = 2), which shows only as
                                                           ``frag_ready`` timing.
 Eviction against the drain of its own tile                The drain blends over the tile color after
                                                           every eviction of that tile has been written.
@@ -388,31 +404,50 @@ Fragment credits
    metadata words and 256 tile color flags, and then grants its four queue entries with four
    ``frag_credit`` pulses in consecutive cycles. After that it pulses ``frag_credit`` once each
    time a fragment moves from its input queue into its input register. The top sends a fragment
-   only while it holds a credit, and may spend a credit in the cycle in which it arrives. A
-   zero-coverage fragment is credited like any other.
+   only while it holds a credit, and may spend a credit in the cycle in which it arrives
+   (``frag_valid`` may be 1 in the cycle in which ``frag_credit`` is 1). A zero-coverage fragment
+   is credited like any other.
+
+Cycles
+   A fragment's cycles are those of *Rieti-FCU specification*, section Bank pipeline. Its cycle 0
+   is the cycle in which it issues its metadata read and goes on to cycle 1. For most fragments
+   that is their first cycle in the input register, in which ``frag_credit`` is 1. A fragment
+   that is held, or waits in the input register behind a held one, has its cycle 0 in the cycle
+   in which it is let go.
 
 Stall pulses
-   ``frag_stall`` pulses once for every cycle in which the bank pipeline held: one per eviction,
-   plus any cycle held for the same-pixel eviction hazard. Its latency relative to the bank's
-   cycle 0 is exactly that of ``frag_credit``. It is status only and carries no flow control.
+   ``frag_stall`` pulses once for every cycle in which the bank pipeline held: the cycle 1 of
+   each evicting fragment, and each cycle in which a fragment is held for the eviction hazard.
+   Both outputs come from flops, one cycle after the bank event: ``frag_credit`` after the cycle
+   in which a fragment moves from the queue into the input register, and ``frag_stall`` after
+   the cycle that held. An eviction's pulse is therefore in the evicting fragment's cycle 2.
+   ``frag_stall`` is status only and carries no flow control.
 
 Eviction hazard
    An evicting fragment writes its tile color back in its cycle 7, or in cycle 8 when a later
-   eviction reads the tile color SRAM in cycle 7 (an eviction reads it in its own cycle 3). From
-   the evicting fragment's cycle 2 up to and including that write, a fragment of the same pixel
-   (same ``frag_quad``) is held in cycle 0, with one ``frag_stall`` pulse for each cycle held.
-   A held fragment's cycle 0 is the cycle in which it is let go, and the cycles of the evicting
-   fragment run on while the bank holds. Two evicting fragments of one pixel back to back
-   therefore give seven stall pulses in a row, one for the first eviction and six for the hazard,
-   and the second fragment leaves cycle 0 eight cycles after the first.
+   eviction reads the tile color SRAM in cycle 7 (an eviction reads it in its own cycle 3). At
+   ``BLEND_SAMPLES`` = 2 the write-back comes one cycle later. From the evicting fragment's cycle
+   2 up to and including that write, a fragment of the same pixel (same ``frag_quad``), whatever
+   its coverage, is held. It moves to a copy of its cycle 1 stage and issues again from there
+   each cycle, with one ``frag_stall`` pulse for each cycle held. Meanwhile the input register
+   takes the fragment behind it, which waits there until the held fragment is let go. The cycles
+   of the evicting fragment run on while the bank holds.
+
+   For example, two evicting fragments of one pixel back to back at ``BLEND_SAMPLES`` = 4 give
+   seven stall pulses in a row, one for the first eviction and six for the hazard, and the
+   second fragment's cycle 0 comes eight cycles after the first's. At ``BLEND_SAMPLES`` = 2 they
+   give eight pulses in a row, and the second fragment's cycle 0 comes nine cycles after the
+   first's. A third fragment sent right behind them gets its ``frag_credit`` two cycles after the
+   first's and waits in the input register while the second is held.
 
 Commit
    A fragment has committed by the end of its cycle 5, counting only cycles without a stall.
 
 Tile end and drain
    After a tile-end fragment has entered the input register, the bank takes nothing more from its
-   queue until its drain has finished. ``drain_start`` comes after the top has counted five cycles
-   without a stall after the tile-end fragment's credit. The bank then sends its 256 pixels in
+   queue until its drain has finished. ``drain_start`` may be 1 at the earliest in the cycle after
+   the fifth cycle without ``frag_stall`` that follows the cycle of the tile-end fragment's
+   ``frag_credit``. The bank then sends its 256 pixels in
    ``q`` order, ``drain_last`` on ``q`` = 255. Its drain credit counter resets to 3, every
    ``drain_valid`` spends one and every ``drain_credit`` pulse returns one.
 
@@ -423,15 +458,16 @@ Tile end and drain
 
 Settings
    ``clear_color`` and ``occlusion_enable`` carry the settings of the tile whose fragments are
-   being sent, and change only between the ``drain_last`` of one tile and the first fragment of
-   the next, at the latest in the cycle in which that fragment is sent. When fragments of the
-   next tile already wait in the queue, the settings change in the cycle of ``drain_last`` or in
-   the cycle after it.
+   being sent. They change only from the cycle in which ``drain_last`` is 1 up to the cycle in
+   which the next tile's first fragment is sent. When fragments of the next tile already wait in
+   the queue, the settings change in the cycle of ``drain_last`` or in the cycle after it.
 
 Events
-   ``event_empty``, ``event_occluded`` and ``event_evict`` are valid for one cycle per fragment
-   update, with a fixed latency from cycle 0. The top adds them every cycle.
+   ``event_empty``, ``event_occluded`` and ``event_evict`` are valid for one cycle per fragment,
+   in its cycle 3. The top adds them every cycle.
 
 Reset
    ``rst_n`` comes from a top flop driven by the synchronized core reset, and the bank registers
-   it again before use. The bank has four scan chains and ties ``scan_out`` to 0 in the RTL.
+   it again before use. While ``rst_n`` is low, from the third ``clk`` edge that samples it low,
+   ``frag_credit``, ``frag_stall``, ``drain_valid`` and the events are 0. The bank has four scan
+   chains and ties ``scan_out`` to 0 in the RTL.

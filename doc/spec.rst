@@ -243,7 +243,8 @@ Cycle  Work of an evicting fragment
 
 A held fragment stays in a copy of the cycle 1 stage and issues again from there in the next
 cycle, while the input register takes the fragment behind it. The decision of cycle 1 thus never
-drives an enable of the input stage.
+drives an enable of the input stage. The held fragment's cycle 0 is the cycle in which it is let
+go, and the fragment behind waits in the input register until then.
 
 Eviction reads of the tile color SRAM are at least two cycles apart (each eviction holds the
 bank one cycle), so a write-back never waits more than one cycle for a free cycle of the SRAM.
@@ -258,10 +259,11 @@ Two evictions of the same pixel can be closer together than the blender latency.
 fragment of the same pixel follows directly, its eviction would read the tile color two or three
 cycles before the first result is written back. We hold instead of forwarding: a fragment whose
 pixel has an eviction in flight, from its cycle 2 until its tile color write-back, is held in
-cycle 1 and issues again each cycle until the write-back is done. Every cycle of that wait is reported on ``frag_stall``, so the tile sequencer's
-count stays exact and the commit bound still holds in cycles without a stall. Holding costs a few
-cycles only when one pixel is hit by evicting fragments in consecutive cycles, which the
-sustained workload never does (a pixel sees its next fragment 256 quads later).
+cycle 1 and issues again each cycle until the write-back is done. Every cycle of that wait is
+reported on ``frag_stall``, so the tile sequencer's count stays exact and the commit bound still
+holds in cycles without a stall. Holding costs a few cycles only when one pixel is hit by evicting
+fragments in consecutive cycles, which the sustained workload never does (a pixel sees its next
+fragment 256 quads later).
 
 At ``BLEND_SAMPLES`` = 2 an eviction takes two passes of lane 0 through the blender, one for
 samples 0 and 1 and one for samples 2 and 3, in cycles 5 and 6. Evictions arrive at most once
@@ -313,13 +315,15 @@ Fragments
 Drained pixels
    Each bank keeps a counter of free entries in its three-entry join queue in the top. The
    counter resets to three. The top sends one ``drain_credit`` pulse to every bank each time it
-   writes a quad into a resolved-tile buffer. The loop has about four cycles of latency, so three
-   credits allow about three pixels per four cycles (estimate). This limits only nearly empty
-   tiles, because a pixel with four slots takes four cycles anyway.
+   writes a quad into a resolved-tile buffer. The loop has about six cycles of latency, so three
+   credits allow about one pixel every two cycles, the blender's own rate for a pixel of two
+   slots. The credits therefore limit pixels with one slot or none, and a tile of such pixels
+   drains in about 530 cycles.
 
 ``frag_stall`` carries no flow control. It pulses once for each cycle in which the bank pipeline
-held, with exactly the same latency as ``frag_credit`` relative to the bank's cycle 0, and serves
-only the tile sequencer's count.
+held, one cycle after that cycle, just as ``frag_credit`` pulses one cycle after the cycle in
+which a fragment moves from the queue into the input register. It serves only the tile
+sequencer's count.
 
 After a tile-end fragment has entered its input register, a bank takes nothing more from its
 queue until its drain has finished. The top does not send fragments of the next tile before then
@@ -383,9 +387,9 @@ Registers.
 
 Settings
    ``CLEAR_COLOR`` and ``MODE`` cross together as one 34-bit bundle, by a four-phase request and
-   acknowledge with the data held stable. Each write that changes them starts a new transfer once
-   the previous one is complete, so the core always holds a bundle that the register file held
-   at some moment, never a mix of two.
+   acknowledge with the data held stable. Every write to ``CLEAR_COLOR`` or ``MODE``, even one
+   that leaves them unchanged, starts a new transfer once the previous one is complete, so the
+   core always holds a bundle that the register file held at some moment, never a mix of two.
 
 Counters
    ``DISCARD_EMPTY``, ``DISCARD_OCCLUDED`` and ``EVICTIONS`` live in the core domain. Every cycle
@@ -480,10 +484,14 @@ Fabric reset
 ``hresetn`` is released in step with ``hclk``, as AHB defines it, so the fabric domain takes it
 directly as a synchronous reset. It is timed as an ``hclk`` input with the 1.25 ns budget of the
 AHB ports (see Timing budgets), so its release reaches every fabric flop in the same cycle. An
-address phase in the first ``hclk`` cycle after the reset ends is served, and ``ahb_readyout`` is
-high during the reset, as AHB requires. A fabric reset alone returns ``CLEAR_COLOR`` and ``MODE``
-to their reset values and sends them to the core. The counters are in the core domain and keep
-their counts.
+address phase in the first ``hclk`` cycle after the reset ends is served. The slave enters the
+reset at the first ``hclk`` edge that samples ``hresetn`` low, together with every other AHB
+element, so a waited counter access still holds ``ahb_readyout`` low in the cycle before that edge.
+An answer within that cycle is not possible, because the input and output budgets of 1.25 ns each
+take the whole 2.5 ns period between them. What the slave shows during the reset is given in
+*Rieti-FCU interface*, section Fabric reset. A fabric reset alone returns ``CLEAR_COLOR`` and
+``MODE`` to their reset values and sends them to the core. The counters are in the core domain and
+keep their counts.
 
 
 Memories

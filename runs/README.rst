@@ -359,3 +359,13 @@ the standard-cell area without macros. The records beside this table give the ca
      - 
      - 
      - R11
+   * - release 2.0's RTL at its ports against the documents
+     - fcu, fcu_bank
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - R21
