@@ -447,9 +447,9 @@ Tile end and drain
    After a tile-end fragment has entered the input register, the bank takes nothing more from its
    queue until its drain has finished. ``drain_start`` may be 1 at the earliest in the cycle after
    the fifth cycle without ``frag_stall`` that follows the cycle of the tile-end fragment's
-   ``frag_credit``. The bank then sends its 256 pixels in
-   ``q`` order, ``drain_last`` on ``q`` = 255. Its drain credit counter resets to 3, every
-   ``drain_valid`` spends one and every ``drain_credit`` pulse returns one.
+   ``frag_credit``. The bank then sends its 256 pixels in ``q`` order, ``drain_last`` on
+   ``q`` = 255. Its drain credit counter resets to 3, every ``drain_valid`` spends one and every
+   ``drain_credit`` pulse returns one.
 
    Fragments of the next tile may be sent against the remaining credits before the drain has
    finished. They wait in the queue, and the first of them enters the input register, with its
