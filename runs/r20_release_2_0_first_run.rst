@@ -40,8 +40,8 @@ Figure (sign-off)                 ``fcu_bank``    release 1.2      ``fcu``      
 ================================  ==============  ===============  ==============  ===============
 setup at SS                       +106.2 ps       +135.1 ps        +46.3 ps        +43.5 ps
 hold at FF                        +7.4 ps         +4.9 ps          +8.1 ps         +8.0 ps
-power at TT (goal)                30.53 mW (33.7) 42.14 mW         151.13 mW       211.69 mW
-                                                                   (169.3)
+power at TT (goal)                30.53 mW        42.14 mW         151.13 mW       211.69 mW
+                                  (33.7)                           (169.3)
 predicted (R19)                   30.62 mW                         151.52 mW
 cell area                         3,546.8 um2     3,564.0 um2      2,101.5 um2     2,125.8 um2
 synthesized cells                 21,167          21,199           10,696          10,695
