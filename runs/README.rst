@@ -329,6 +329,46 @@ the standard-cell area without macros. The records beside this table give the ca
      - 0
      - 2,101 (13,723 cells)
      - R20
+   * - release 2.0 release run, bank (--release)
+     - fcu_bank
+     - GDS, full sign-off (PASS)
+     - 0 (worst +106.2)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 3,547 (24,304 cells, 906 hold buffers)
+     - R22
+   * - release 2.0 release run, top (--release)
+     - fcu
+     - GDS, full sign-off (PASS)
+     - 0 (worst +42.0)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 2,112 (13,822 cells, 801 hold buffers)
+     - R22
+   * - release 2.0 release run, ECO bank round 1 at 1.0 GHz, no edit (--release)
+     - fcu_bank
+     - GDS, full sign-off (PASS)
+     - 0 (worst +64.5)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 3,547 (24,304 cells)
+     - R22
+   * - release 2.0 release run, ECO top round 1 at 1.0 GHz, no edit (--release)
+     - fcu
+     - GDS, full sign-off (PASS)
+     - 0 (worst +21.2)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 2,112 (13,822 cells)
+     - R22
    * - bench, workload before the credit fix
      - fcu
      - RTL simulation

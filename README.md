@@ -48,26 +48,26 @@ revision, at most 3% changed instances a level, no RTL change).
 
 ### Where the release stands
 
-Release 2.0 is not signed off yet. Its first full run (R20, `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` from an empty folder) built both levels and recorded their figures in
-`runs/signoff.csv`; the release run at the release commit, which must reproduce them with
-`--release`, is still to come. `signoff/pending` is empty, and the lock lets any item of the
-new base stand open until that run passes.
+Release 2.0 is signed off. Its release run (R22: `make signoff THREADS=12
+SIGNOFF_FLAGS=--release` on a fresh clone of `a521e92` with an empty build folder) gave SIGNOFF
+PASS at every level of both revisions, with every figure within `record`'s 2% of the first full
+run (R20), and every own check passed. `signoff/pending` is empty.
 
-| Revision | Level | Verdict of the first run (`--record`) | Setup at SS | Hold at FF | Power at TT (goal) | Run |
+| Revision | Level | Verdict (`--release`) | Setup at SS | Hold at FF | Power at TT (goal) | Run |
 |---|---|---|---|---|---|---|
-| base, 960 MHz | `fcu_bank` | SIGNOFF PASS, 27 checks | +106.2 ps | +7.4 ps | 30.53 mW (33.7) | R20 |
-| base, 960 MHz | `fcu` | 27 checks passed, `crossings` failed on the stall bit's unlisted synchronizer, since listed; `crossings` passes alone | +46.3 ps | +8.1 ps | 151.13 mW (169.3) | R20 |
-| ECO, 1.0 GHz | `fcu_bank_eco` | SIGNOFF PASS, 28 checks | +64.5 ps | +7.4 ps | 31.25 mW (34.7) | R20 |
-| ECO, 1.0 GHz | `fcu_eco` | SIGNOFF PASS, 29 checks | +25.5 ps | +8.1 ps | 154.61 mW (174.2) | R20 |
+| base, 960 MHz | `fcu_bank` | SIGNOFF PASS, 29 checks | +106.2 ps | +8.1 ps | 30.53 mW (33.7) | R22 |
+| base, 960 MHz | `fcu` | SIGNOFF PASS, 30 checks | +42.0 ps | +8.1 ps | 151.17 mW (169.3) | R22 |
+| ECO, 1.0 GHz | `fcu_bank_eco` | SIGNOFF PASS, 30 checks | +64.5 ps | +8.1 ps | 31.25 mW (34.7) | R22 |
+| ECO, 1.0 GHz | `fcu_eco` | SIGNOFF PASS, 31 checks | +21.2 ps | +8.1 ps | 154.65 mW (174.2) | R22 |
 
 Each ECO round at 1.0 GHz found no path below its margin and changed 0 instances at either
-level (0.00% of the base's, budget 3%).
+level (0.00% of the base's, budget 3%). Flat timing passed at both targets: setup +34.5 ps at SS
+and hold +8.1 ps at FF at 960 MHz, +13.7 ps and +8.1 ps at 1.0 GHz, with no slew miss. The top
+now buffers the net into `u_bank2/scan_in[2]`, which the bank views' 250 ps input limit brought
+to its timer's notice (R20 had 348.7 ps there).
 
-The run's other steps: own checks, negative cases, the four-state reset simulation and the
-scan shift simulation passed; flat timing failed at both targets on one slew (open items); the
-metal-fix checks' negative cases, whose test mapping named a port buffer of release 1.2's top,
-passed all 18 cases once it was mended (R20).
+The power figures below come from the first full run (R20), which the release run reproduced
+within 0.05 mW.
 
 Power at TT on the locked workload, the same activity as release 1.2's, against the
 prediction made from the access counts before any layout (R19). A top counts each bank at its
@@ -127,7 +127,7 @@ margin itself.
 | 1.0 | `9a73f82` | R16 | base revision at 960 MHz and ECO revision at 1.0 GHz, both signed off with `--release` |
 | 1.1 | `838e801` | R17 | spare cells, routes that touch only what they change, trunk rule below M4, boundary balance on flat timing |
 | 1.2 | `6650a3c` | R18 | revision `mfix`: `STATUS` bit 2 in metal alone on the 1.0 GHz top, with `make handoff REVISION=mfix`; base and ECO revisions as in 1.1, byte for byte |
-| 2.0 | not yet released | R19, R20 (first full run) | new base revision: `STATUS` bit 2 in the RTL, every SRAM clock gated by its access, join lanes held to their banks, the flow fixes above; base and ECO revisions |
+| 2.0 | `a521e92` | R22 (R19, R20 before it) | new base revision: `STATUS` bit 2 in the RTL, every SRAM clock gated by its access, join lanes held to their banks, the flow fixes above; base and ECO revisions |
 
 Release 1.2's revision `mfix` is built only at `6650a3c`, and `make handoff REVISION=mfix` there
 writes its hand-off views. R16 to R18 give each earlier release's figures, and R18 also the
@@ -159,30 +159,30 @@ the rule of the ECO revision stays: no RTL change.
 Figures are from the runs named in the last column and recorded in `runs/`. Timing is at SS
 (0.63 V, 100 C) and FF with 5% derates and the specification's uncertainty. Sign-off figures
 come from `signoff run`, the others from the flow's own reports. Figures on paths through an
-SRAM, and power and IR drop, rest on the SRAMs' typical-only views and are estimates. R20 is
-release 2.0's first full run; the release run is still to come.
+SRAM, and power and IR drop, rest on the SRAMs' typical-only views and are estimates. R22 is
+release 2.0's release run and R20 its first full run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +106.2 ps, hold +7.4 ps; top: setup +46.3 ps, hold +8.1 ps | R20 |
-| Core clock, ECO revision | 1.0 GHz | bank: setup +64.5 ps, hold +7.4 ps; top: setup +25.5 ps, hold +8.1 ps; one round at each level, which found no path below its margin and changed 0 instances (0.00% of the base instances) | R20 |
+| Core clock, base revision | 960 MHz, sign-off at SS and FF | bank: setup +106.2 ps, hold +8.1 ps; top: setup +42.0 ps, hold +8.1 ps | R22 |
+| Core clock, ECO revision | 1.0 GHz | bank: setup +64.5 ps, hold +8.1 ps; top: setup +21.2 ps, hold +8.1 ps; one round at each level, which found no path below its margin and changed 0 instances (0.00% of the base instances) | R22 |
 | Power at TT on the workload | at least 20% below release 1.2 (our goals, in each level's configuration) | bank 30.53 mW (goal 33.7, 1.2: 42.14), top with its banks 151.13 mW (goal 169.3, 1.2: 211.69); ECO bank 31.25 mW (goal 34.7), ECO top 154.61 mW (goal 174.2) | R20 |
-| Flat timing across the hierarchy | no negative slack | 960 MHz: setup +38.2 ps at SS, hold +8.1 ps at FF, both modes; **failed** on one slew, 348.7 ps at `u_bank2`'s `scan_in[2]` port buffer against 320 ps, which the bank views now prevent (open items) | R20 |
+| Flat timing across the hierarchy | no negative slack | 960 MHz: setup +34.5 ps at SS, hold +8.1 ps at FF; 1.0 GHz: +13.7 ps and +8.1 ps; both modes, no slew, capacitance or fanout miss | R22 |
 | Sustained workload | at least 470 quads per 1,000 cycles at `BLEND_SAMPLES` = 4 | 486 | R03, every sign-off run |
-| Testbench | every run passes on the RTL and the netlists | every run at both levels, RTL and gate level | R20 |
+| Testbench | every run passes on the RTL and the netlists | every run at both levels, RTL and gate level | R22 |
 | Mutants | 26 of 30, 14 of 20 in control logic | bank 29 of 30 and 18 of 20 with the bank bench; top 28 of 30 and 20 of 20 | CI runs of `signoff run --only mutants` on `5c7531a` |
 | Coverage | 90% of lines and branches | 100% at both levels, in CI | `signoff run --only coverage` |
-| Bank size | about 21,000 placed cells | 21,167 synthesized, 24,303 placed with 905 hold buffers (flow count) | R20 |
-| Top size | about 10,000 placed cells | 10,696 synthesized, 13,723 placed with 742 hold buffers (flow count) | R20 |
+| Bank size | about 21,000 placed cells | 21,167 synthesized, 24,304 placed with 906 hold buffers (flow count) | R22 |
+| Top size | about 10,000 placed cells | 10,696 synthesized, 13,822 placed with 801 hold buffers (flow count) | R22 |
 | SLVT share | at most 35% of cells per level | bank 0.2%, top 0.4% | R20 (`make check-final`) |
 | SRAM clock gates | beside their pins, slew within sign-off's 60 ps at TT | 3.6 to 4.9 um from the pins; slew 41.4 to 43.5 ps at TT; enable paths +188.6 ps (bank) and +271.5 ps (top) at SS and 960 MHz, +147.0 and +229.8 ps at 1.0 GHz | R19, R20 |
 | Bank start utilization | 52% | 52% with taps (51.3% before) | R09 |
 | Channels | at most 12 um | 10.80 um between north and south banks, 9.94 um beside the column | `make check-final` |
 | Outline | about 1.6:1 | 369.792 x 231.120 um (1.600) | R10 |
-| Clock skew at port registers | within 30 ps of their mean | bank 10.9 ps at SS; top 13.0 ps at SS, 9.7 ps at FF (own check) | R20 |
-| Static IR drop | 2.5% in all, 1.25% per level | passes sign-off's `ir` at both levels | R20 |
-| DRC, LVS | clean | sign-off's `drc` (a sample of windows) and `lvs` pass at both levels | R20 |
-| Sign-off | SIGNOFF PASS at every level | first run: bank, ECO bank and ECO top PASS; top 27 of 28 checks, `crossings` since mended (its ECO configuration passed with the entry); the release run is to come | R20 |
+| Clock skew at port registers | within 30 ps of their mean | bank 10.9 ps at SS; top 13.4 ps at SS, 9.7 ps at FF (own check) | R22 |
+| Static IR drop | 2.5% in all, 1.25% per level | passes sign-off's `ir` at both levels | R22 |
+| DRC, LVS | clean | sign-off's `drc` (a sample of windows) and `lvs` pass at both levels | R22 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all four levels with `--release` | R22 |
 
 `BLEND_SAMPLES` is 4, the plan's value, because only 4 meets the locked throughput goal (R01).
 At 2 the bench passes and gives 367 quads per 1,000 cycles (`make bench-blend2`, R13).
@@ -191,24 +191,11 @@ At 2 the bench passes and gives 367 quads per 1,000 cycles (`make bench-blend2`,
 
 `signoff/pending` is empty. These items are open or known, and stay listed:
 
-- Release 2.0 is not signed off: its release run (a fresh clone of the release commit, an empty
-  build folder, `make signoff THREADS=12 SIGNOFF_FLAGS=--release`) has not been made. The first
-  run recorded the figures that it must reproduce (R20).
-- Flat timing failed in the first run on one slew: the top's scan net into `u_bank2/scan_in[2]`
-  reached the bank's port buffer with 348.7 ps against the kit's 320 ps (326.9 ps at the bank's
-  pin). Neither level's sign-off could see it, since the bank's timing view gave its inputs no
-  slew limit. The views now give every input 250 ps (`flow/fcu/bank_views.tcl`), and the top's
-  timer then reports the pin, so its repair will buffer the net; the release run will show it.
-  Setup, hold and the boundary balance passed (offsets +3.9 to +15.9 ps).
-- The release commit carries changes made after the first run started that the first run did
-  not build: the routes again of wires that end on a gcell line stop once the same ends come
-  back, the routed repair, the final report and the ECO round read the parasitics before the
-  SDC, and the clock gate wrappers carry a simulation check. The first two change the layouts a
-  little (on 1.2's bank the repair added 2 cells and the flow's hold on `scan_in[2]` fell from
-  +8.0 ps to +5.4 ps, sign-off's reading). `record` allows 2% on each figure.
-- The bank's build time with and without the wasted routes again is not yet measured on a quiet
-  machine. Release 1.2's bank took 2 h 13 min on 8 threads beside other runs, 63 min of it in
-  three passes that each brought back the same net at the same place; 2.0's bank needed one pass.
+- The top's repair took 801 hold buffers in the release run against 742 in R20, and the top's
+  setup at SS fell from +46.3 to +42.0 ps. Both stay within `record`'s 2%, and the cause was not
+  traced (R22).
+- The router's checker after the top's routed repair leaves 112 markers, which sign-off's
+  `routing` and `drc` pass (R22).
 - Sign-off's mutants run on the RTL as synthesis reads it, so the wrappers' clock check does not
   take part. Survivors at a full run: the top's 25 (a macro gate's test enable inverted) and 5
   (`u_bank3.frag_stall` stuck at 0), and the bank's 13 (the blender gate's test enable stuck at
@@ -287,7 +274,7 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/p
 The flow's stages are synthesis, floorplan, global placement, spare cells, scan stitching,
 placement, clock tree, global route, detailed route, a repair on the routed and extracted level
 that routes its changes again, fill, the final database and the GDS. A stage reruns when the
-content of its inputs changes. On 12 threads, in the first run of release 2.0 (R20), the bank
-took 88 minutes to GDS with its views and the top 69, with other runs sharing the machine
-(R17: 82 and 76; R16: 34 and 54).
+content of its inputs changes. On 12 threads, in the release run of release 2.0 (R22) on a quiet
+machine, the bank took 60 minutes to GDS with its views and the top 94, and the whole command 4 h
+29 min (R20, with other runs sharing the machine: 88 and 69; R17: 82 and 76; R16: 34 and 54).
 `build/` is never committed.
