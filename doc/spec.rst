@@ -229,9 +229,9 @@ its drain has finished.
 =====  =====================================================================================
 Cycle  Work of an evicting fragment
 =====  =====================================================================================
-1      Slot update picks the oldest slot. The new word no longer has the evicted slot.
-2      Metadata word written. Old color read from the evicted slot's SRAM. The fragment
-       behind is held for this one cycle.
+1      Slot update picks the oldest slot. The new word no longer has the evicted slot. The
+       fragment behind is held for this one cycle.
+2      Metadata word written. Old color read from the evicted slot's SRAM.
 3      New color written to the slot SRAM. Old color arrives and is registered, and the tile
        color is read.
 4      Tile color arrives. Drain lane 0 is loaded with the old color and the tile color, or

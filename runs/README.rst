@@ -409,3 +409,13 @@ the standard-cell area without macros. The records beside this table give the ca
      - 
      - 
      - R21
+   * - the eviction's held cycle, bank bench at its ports
+     - fcu_bank
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - R23
