@@ -218,6 +218,13 @@ flat-timing-negative:
 -include eco/metal/*.mk
 -include flow/handoff.mk
 
+# The top bench on copies of the RTL with one-line faults that once passed every CI test (R24), each
+# of which must fail
+# its named run; outside CI, since each build of the bench takes 10 to 20 minutes here
+.PHONY: check-faults
+check-faults:
+	THREADS=$(THREADS) bash tests/faults/run.sh
+
 # The top bench with the blender at two samples a cycle, the narrowest the specification accepts
 .PHONY: bench-blend2
 bench-blend2:

@@ -202,6 +202,9 @@ At 2 the bench passes and gives 367 quads per 1,000 cycles (`make bench-blend2`,
   1, R11's survivor 12) with 92 and 96 (R11). A gate whose test enable is wrong runs the clock
   in extra cycles and changes no stored value, so no output shows it.
 - Sign-off's `drc` checks a sample of windows of each die, not all of them (R17).
+- The counter loads before a core reset that `test=core_reset` now ends with (R24) ran on the
+  RTL only. Sign-off's gate-level runs were not repeated with them, since release 2.0's netlists
+  were not rebuilt for that change.
 - The bank's register tree has 45.8 ps of skew at SS (27 ps in 1.2): the fixed gates change the
   placement, and registers that were early before any gate was connected remain so (R19). Port
   registers lie within 10.9 ps of their mean.
@@ -270,6 +273,7 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/p
 | `make metal-fix-negative` | the negative cases of the metal-fix checks on the 1.0 GHz top (after `make eco-top`) |
 | `bash tests/power/run.sh` | the access counts of every SRAM clock pin in the workload (`build/power/access_counts.txt`) |
 | `make bench-blend2` | the top bench with the banks at `BLEND_SAMPLES` = 2 |
+| `make check-faults` | the top bench's named run on copies of the RTL with one-line faults that once passed every CI test, each of which must end in BENCH FAIL (R24); outside CI, about 20 minutes for each pair of builds |
 
 The flow's stages are synthesis, floorplan, global placement, spare cells, scan stitching,
 placement, clock tree, global route, detailed route, a repair on the routed and extracted level
