@@ -160,10 +160,10 @@ SIGNOFF_OUT := build/signoff
 # release run.
 SIGNOFF_FLAGS ?=
 
-.PHONY: test test-model test-xcheck test-bench test-place test-early
+.PHONY: test test-model test-xcheck test-bench test-faults test-place test-early
 
 # The README's test command, run by CI on every landing
-test: test-model test-xcheck test-bench test-place test-early
+test: test-model test-xcheck test-bench test-faults test-place test-early
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -174,6 +174,11 @@ test-xcheck:
 test-bench:
 	signoff run signoff/fcu.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/fcu.bench -j $(THREADS)
 	signoff run signoff/fcu_bank.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/fcu_bank.bench -j $(THREADS)
+
+# A bench of fcu on copies of the RTL with one-line faults that once passed every CI test (R24):
+# each named run must pass on the RTL and fail on the fault
+test-faults:
+	THREADS=$(THREADS) bash tests/faults/run.sh
 
 test-place:
 	$(MAKE) LEVEL=fcu_bank ci-place
@@ -217,13 +222,6 @@ flat-timing-negative:
 -include eco/eco.mk
 -include eco/metal/*.mk
 -include flow/handoff.mk
-
-# The top bench on copies of the RTL with one-line faults that once passed every CI test (R24), each
-# of which must fail
-# its named run; outside CI, since each build of the bench takes 10 to 20 minutes here
-.PHONY: check-faults
-check-faults:
-	THREADS=$(THREADS) bash tests/faults/run.sh
 
 # The top bench with the blender at two samples a cycle, the narrowest the specification accepts
 .PHONY: bench-blend2

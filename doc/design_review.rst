@@ -95,8 +95,8 @@ First review
      - minor
      - Held registers load only while their handshake is idle and have no reset.
      - ``test=core_reset`` and ``test=fabric_reset`` (reset in a settings transfer and a counter
-       read); ``test=core_reset`` also resets the core after each of 15 counter loads, 0 to 14
-       cycles after its data phase, and expects the counter to read 0 after the reset
+       read); ``fcu_reset_tb`` resets the core after each of 15 counter loads, 0 to 14 cycles
+       after its data phase, and expects the counter to read 0 after the reset
    * - DR-13
      - The kit's SRAM models OR writes into the old word and have wrong ports.
      - minor

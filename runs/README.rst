@@ -419,7 +419,7 @@ the standard-cell area without macros. The records beside this table give the ca
      - 
      - 
      - R23
-   * - a counter load before a core reset, top bench on a one-line synchronizer fault
+   * - counter loads before a core reset, ``fcu_reset_tb`` on a one-line synchronizer fault
      - fcu
      - RTL simulation
      - 

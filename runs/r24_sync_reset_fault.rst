@@ -4,8 +4,8 @@ R24 A counter load executed again after a core reset
 A one-line fault in ``rtl/common/fcu_sync.sv`` passed every CI test: line 17,
 ``sync_stage2 <= '0;``, replaced by an empty statement, so the second flop of the synchronizer
 keeps its value through a reset instead of clearing. This record gives what the fault changes
-at the ports of ``fcu``, the test added for it and the runs on commit 321c9ab's RTL with the
-changed bench. No RTL changed.
+at the ports of ``fcu``, the bench added for it and its runs on the RTL of commit 321c9ab. No RTL
+changed.
 
 What the fault changes
 ----------------------
@@ -30,42 +30,45 @@ fault cannot change them.
 The test
 --------
 
-``test=core_reset`` of the top bench now ends with 15 counter loads, each followed by a core
-reset. Load k (0 to 14) writes ``0xC0DE0100 + k`` to ``DISCARD_EMPTY``, ``DISCARD_OCCLUDED`` and
-``EVICTIONS`` in turn. The bench then waits k core cycles, resets the core for the minimum 16
-cycles, waits for ``frag_ready`` and reads the counter, which must be 0. Across the sweep the
-reset meets the load's request in each flop of the synchronizer, at its execution and after it.
-The run prints how many of the 15 counters read 0.
+The top bench and its model are locked files, so the test is a bench of its own,
+``tb/fcu_reset_tb.sv``, an extra bench of ``fcu`` in ``signoff/fcu.toml`` with two runs
+(``+lead_ns=0.3`` and ``+lead_ns=0.8``: how far ahead of a ``clk`` edge ``rst_n`` falls). It holds
+the fragment port idle and the writeback port ready. It first loads each counter and reads the
+load back with no reset between, so a channel that drops every load cannot pass, then checks
+that a core reset clears the counters. It then makes 15 counter loads, each followed by a core
+reset: load k (0 to 14) writes ``0xC0DE0100 + k`` to ``DISCARD_EMPTY``, ``DISCARD_OCCLUDED`` and
+``EVICTIONS`` in turn, the bench waits k core cycles, resets the core for the minimum 16 cycles,
+waits for ``frag_ready`` and reads the counter, which must be 0. Across the sweep the reset meets
+the load's request in each flop of the synchronizer, at its execution and after it. A run prints
+how many of the 15 counters read 0.
+
+``tests/faults/run.sh`` (``make test-faults``, part of ``make test`` and so of CI) builds this
+bench with its own Verilator command on the RTL and on a copy with the fault, and requires BENCH
+PASS on the RTL and BENCH FAIL on the fault. The generated C++ is compiled at ``-O0``, where at
+``-O1`` one long generated function took the compiler over ten minutes.
 
 What was run
 ------------
 
-The top bench was built from the changed tree with the command line of sign-off's bench, once
-with ``rtl/common/fcu_sync.sv`` and once with a copy carrying the fault, and run with
-``+test=core_reset +seed=7 +period_ns=1.04167``:
+* ``tests/faults/run.sh`` at ``THREADS=4`` on the changed tree took 43 s and printed
+  ``faults: sync_stage2_reset (rtl/common/fcu_sync.sv line 17): caught by fcu_reset_tb
+  +lead_ns=0.3`` and ``faults: PASS``. Its runs printed, on the RTL, ``15 of 15 counters loaded
+  just before a core reset read 0 after it`` and BENCH PASS, and on the fault ``8 of 15`` with
+  seven errors (loads 0 to 6, each reading back its loaded value) and BENCH FAIL.
+* ``signoff run signoff/fcu.toml --only lock,design,coverage`` on the changed tree passed. Both
+  runs of the new bench printed ``15 of 15`` and BENCH PASS. Line and branch coverage stayed at
+  100%.
+* Before the bench was moved to a file of its own, the same sweep was added to the top bench's
+  ``test=core_reset``. A local run of ``.ci/run`` failed on it in sign-off's ``lock`` check,
+  since ``tb/fcu_tb.sv`` is locked, and that change was taken back.
 
-* Fault-free RTL: ``15 of 15 counters loaded just before a core reset read 0 after it`` and
-  BENCH PASS.
-* Faulty RTL: ``9 of 15 counters loaded just before a core reset read 0 after it``, six errors
-  (loads 0, 1, 2, 3, 4 and 6 read back their loaded values) and BENCH FAIL.
-
-``make check-faults`` (``tests/faults/run.sh``) repeats this from committed files with its own
-Verilator command: it builds the bench on the fault-free RTL and on a copy with the fault, and
-requires BENCH PASS and then BENCH FAIL of the named run. Its run at ``THREADS=8`` printed
-``faults: sync_stage2_reset (rtl/common/fcu_sync.sv line 17): caught by +test=core_reset
-+seed=7`` with the first three of the errors above, and ``faults: PASS``. It took 21 minutes, almost
-all in the C++ compiler on one large generated file, so it stays outside CI.
-
-``signoff run signoff/fcu.toml --only lock,design,bench,mutants,coverage`` and the same at the
-bank level run in CI on every landing; the local run of ``.ci/run`` on this commit is given in
-the closing note of the change.
+The local run of ``.ci/run`` on the landed commit is given in the closing note of the change.
 
 Not checked
 -----------
 
-* The new part of ``test=core_reset`` ran on the RTL only. Sign-off's ``gatesim``, which runs
-  every bench run on the synthesized and the final netlists, was not repeated, since release
-  2.0's netlists were not rebuilt for this change.
-* Loads 5 and 7 to 14 did not catch the fault in the faulty run: for them the reset fell before
-  the request reached the second flop or after it had dropped there. Six of the 15 catch it at
-  this seed and clock phase.
+* The new bench runs on the RTL only. Sign-off's ``bench`` and ``gatesim`` checks run the
+  design's own bench and not an extra bench, so no gate-level run of it was made.
+* On the fault, loads 7 to 14 still read 0: for them the reset fell after the request had
+  dropped from the synchronizer's second flop. The run at
+  ``+lead_ns=0.8`` was not run on the fault.

@@ -8,6 +8,15 @@ synth = "build/fcu/1_synth.v"
 odb = "build/fcu/6_final.odb"
 gds = "build/fcu/6_final.gds"
 
+# Counter loads just before a core reset, whose counters must read 0 after it
+[[extra_bench]]
+top = "fcu_reset_tb"
+files = ["tb/fcu_reset_tb.sv"]
+plusargs = [
+  "+lead_ns=0.3",
+  "+lead_ns=0.8",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fcu.func.sdc"]

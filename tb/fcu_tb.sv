@@ -1056,7 +1056,6 @@ module fcu_tb;
     int base_quads;
     int base_beats;
     int cycles;
-    int loads_cleared = 0;
 
     write_settings(32'h80402010, 2'b00);
     register_write(8'h08, 32'h0000_0055);
@@ -1167,38 +1166,6 @@ module fcu_tb;
     wait_idle();
     if (last_tile_settings !== SETTINGS_DEFAULT)
       fail("bench expected the default settings after the core and fabric resets");
-
-    // Counter loads just before a core reset (DR-12). The counters read 0 after a core reset
-    // (interface, Resets), so the core must not execute a load again when it leaves reset. The
-    // reset falls 0 to 14 core cycles after the load's data phase and stays low for the minimum
-    // 16 cycles, so across the sweep it meets the load's request in each flop of the core's
-    // request synchronizer, at its execution and after it. The count seen after the reset is the
-    // loaded value, not 0, if a synchronizer flop keeps the request through the reset.
-    for (int k = 0; k < 15; k++) begin
-      logic [7:0] counter_addr;
-      counter_addr = 8'h08 + 8'(4 * (k % 3));
-      register_write(counter_addr, 32'hC0DE_0100 + 32'(k));
-      repeat (k)
-        @(posedge clk);
-      core_reset_pulse(16, 0.3);
-      core_align();
-      cycles = 0;
-      while (frag_ready !== 1'b1 && cycles < 512) begin
-        core_wait(1);
-        cycles++;
-      end
-      if (frag_ready !== 1'b1)
-        fail("frag_ready still low 512 cycles after a core reset");
-      register_read(counter_addr, data);
-      if (ahb_aborted)
-        fail($sformatf("DR-12: read of 0x%02h after a core reset aborted", counter_addr));
-      else if (data !== 32'h0)
-        fail($sformatf("DR-12: counter 0x%02h loaded with %h %0d core cycles before a core reset read %h after it",
-                       counter_addr, 32'hC0DE_0100 + 32'(k), k, data));
-      else
-        loads_cleared++;
-    end
-    note($sformatf("%0d of 15 counters loaded just before a core reset read 0 after it", loads_cleared));
 
     // Traffic continues
     send_small_triangles(200, 1'b1);

@@ -202,9 +202,9 @@ At 2 the bench passes and gives 367 quads per 1,000 cycles (`make bench-blend2`,
   1, R11's survivor 12) with 92 and 96 (R11). A gate whose test enable is wrong runs the clock
   in extra cycles and changes no stored value, so no output shows it.
 - Sign-off's `drc` checks a sample of windows of each die, not all of them (R17).
-- The counter loads before a core reset that `test=core_reset` now ends with (R24) ran on the
-  RTL only. Sign-off's gate-level runs were not repeated with them, since release 2.0's netlists
-  were not rebuilt for that change.
+- The bench `tb/fcu_reset_tb.sv` (counter loads just before a core reset, R24) is an extra bench
+  of `fcu`, which sign-off's coverage and mutants run but its bench and gate-level checks do not.
+  It ran on the RTL only.
 - The bank's register tree has 45.8 ps of skew at SS (27 ps in 1.2): the fixed gates change the
   placement, and registers that were early before any gate was connected remain so (R19). Port
   registers lie within 10.9 ps of their mean.
@@ -260,7 +260,7 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/p
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through scan stitching with the floorplan checks and their negative cases, and `signoff run --early` at both levels |
+| `make test` | the test command that CI runs: model tests, four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the fault runs of `tests/faults/run.sh` (a named bench run must pass on the RTL and fail on a copy with a one-line fault that once passed every CI test, R24), the bank flow through scan stitching with the floorplan checks and their negative cases, and `signoff run --early` at both levels |
 | `make signoff` (`SIGNOFF_FLAGS=--release` for a release run) | the whole rebuild of both levels to GDS, both sign-off runs and every own check with its negative cases, then the ECO revision's rounds, sign-off runs and checks, and the metal-fix checks' negative cases; fails at the end if any step failed (`build/signoff/status.txt`) |
 | `make LEVEL=fcu_bank gds views` | the bank to GDS and its abstract and timing views, one corner a session |
 | `make LEVEL=fcu gds` | the top to GDS on the bank's views |
@@ -273,7 +273,6 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/p
 | `make metal-fix-negative` | the negative cases of the metal-fix checks on the 1.0 GHz top (after `make eco-top`) |
 | `bash tests/power/run.sh` | the access counts of every SRAM clock pin in the workload (`build/power/access_counts.txt`) |
 | `make bench-blend2` | the top bench with the banks at `BLEND_SAMPLES` = 2 |
-| `make check-faults` | the top bench's named run on copies of the RTL with one-line faults that once passed every CI test, each of which must end in BENCH FAIL (R24); outside CI, about 20 minutes for each pair of builds |
 
 The flow's stages are synthesis, floorplan, global placement, spare cells, scan stitching,
 placement, clock tree, global route, detailed route, a repair on the routed and extracted level
